@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements
+only. The first review worked concrete cases through the whole plan for normal
+operation, for limits, errors and mode changes, and for the budgets. The second
+review read the plan and the requirements and raised six further cases; nothing
+was run for it. Each row gives the failing case, its severity, the fix now in
+the specification (``doc/plan.rst``) and the run or test that covers it. Bench
+runs are named by their ``+test`` argument, model self-tests by
+``model/test_model.py``, and flow runs by their record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The crossfade had no storage for its operands, and an RLS result landing
+       in the shadow mid-ramp mixed raw and blended coefficients.
+     - serious
+     - Four sets (active, shadow, old, new), a 64-bit coefficient bus, only the
+       blend writes the shadow during a ramp, and a write of the new set takes
+       its own pass period.
+     - bench ``crossfade``: a recall whose ramp spans an update, every cleaned
+       sample against the model
+   * - 2
+     - A miss that superseded a hit during its P writes left P half recalled,
+       so gamma could go negative.
+     - serious
+     - A committed recall always completes unless a later hit restarts it. A
+       miss waits for it and ends with ``evt_hit`` low.
+     - bench ``cache``: hit and miss pairs spaced 0 to 280 cycles apart
+   * - 3
+     - A save took the slot of one RLS update, so updates around it were 2,048
+       cycles apart.
+     - serious
+     - The save copies P from the next update's ``pi = P x`` read stream and
+       the weights as that update starts. It reads P itself only when no
+       update comes within 1,100 cycles.
+     - bench ``save``: save during traffic, recall of that entry,
+       ``CNT_UPDATE`` against the model
+   * - 4
+     - Pairing of references and uplink depended on arrival time, so a long
+       lead paired the wrong sets.
+     - serious
+     - Sets carry their arrival cycle and are paired by age against
+       ``PAIR_DELAY`` within plus or minus 3 cycles, from a two-entry FIFO.
+     - bench ``pairing``: both window ends, one-cycle wander
+   * - 5
+     - A pass with no new reference pair subtracted the estimate of an older
+       sample, and the RLS trained on it.
+     - serious
+     - Such a pass gives a zero estimate, is counted and is never captured. A
+       reference event that is not accepted breaks the sequence check.
+     - bench ``pairing``: lone valids, dropped pairs, counters read back
+   * - 6
+     - The bridge's request and response words were cleared by reset, so a
+       reset mid-transfer performed a wrong access or lost an acknowledge.
+     - serious
+     - The words have no reset and are loaded only when their side starts a
+       handshake. Minimum reset lengths are stated.
+     - bench ``reset_core``, ``reset_fabric``, ``reset_both``: resets in each
+       cycle of a transfer, at the minimum length
+   * - 7
+     - Shift paths behind clock gates got no hold repair, because the timer
+       passes no edge through a gate whose test pin is held at 1.
+     - serious
+     - The flow leaves ``scan_en`` free. Sign-off in ``shift`` applies the
+       constant at the flops' scan-enable pins.
+     - sign-off run, hold in ``shift`` at FF (first full pass)
+   * - 8
+     - Macro pin registers and hold buffers were missing from the size
+       estimate, and the central channel was too small.
+     - serious
+     - A 45 um central channel, wrappers budgeted, and ``NUM_COEF`` set from
+       the first synthesis.
+     - ``runs/``: first synthesis count by unit and placed density of the
+       central channel
+   * - 9
+     - The IR aim left the top almost no share of the 3% budget.
+     - serious
+     - The block aims at 1.0% per rail at the crossings of its M7 pins with
+       the top's M8 straps and leaves 2.0% to the top.
+     - sign-off ``ir`` fed at the crossings only (first full pass)
+   * - 10
+     - The interpolation weight was 0/0 for an exact bin or two entries with
+       one bin.
+     - minor
+     - An exact bin is recalled alone, the lowest index among equals.
+       Otherwise the nearest bins strictly below and above are used.
+     - bench ``cache``: exact and duplicated bins
+   * - 11
+     - The buses between the bands left out the uplink sample and the control.
+     - minor
+     - The snoop bus carries the uplink sample, and the control is listed.
+     - floorplan notes
+   * - 12
+     - The scan chains had about 10% margin under 1,500 flops.
+     - minor
+     - Chains are recounted at the first synthesis.
+     - ``runs/``: chain lengths from the scan stage
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Rounding breaks the symmetry of P, and the division by lambda grows the
+       anti-Hermitian part without limit (one LSB reaches full scale in about
+       1,400 updates at K = 6).
+     - serious
+     - The update computes the upper triangle only, writes the conjugate to
+       the lower one and a real diagonal, so P stays exactly Hermitian.
+     - ``model/test_model.py`` over 2,000 updates, and every bench run's
+       cleaned output against that model
+   * - S2
+     - After a core reset in mid-traffic the FIFO pairing by order stayed one
+       set off, with no counter moving.
+     - serious
+     - Pairing by age against ``PAIR_DELAY``: a set out of the window is never
+       used, so the order recovers after two passes.
+     - bench ``reset_core``: reset ending just before a reference pair
+   * - S3
+     - Valid but silent references wind P up through the division by lambda
+       until it saturates and becomes indefinite.
+     - serious
+     - A diagonal entry at or above half scale stops the division by lambda in
+       that update.
+     - ``model/test_model.py``: 2,000 updates of zero references
+   * - S4
+     - Shift-mode sign-off with ``scan_en`` held at 1 would drop the hold checks
+       of the scan inputs behind clock gates.
+     - serious
+     - The shift mode's constraints hold the flops' scan-enable pins, not the
+       gates' test pins.
+     - sign-off run in ``shift`` at FF (first full pass)
+   * - S5
+     - A miss after two hits (the second stopping the first) left P half
+       overwritten with the state reported as kept.
+     - serious
+     - A committed recall is stopped only by a later hit that commits. A miss
+       that supersedes an uncommitted hit leaves the earlier recall running.
+     - bench ``cache``: A hit, B hit 100 cycles later, C miss 6 cycles after B
+   * - S6
+     - An AHB write in the first cycles after fabric reset completed OKAY while
+       the slave was still in reset.
+     - serious
+     - A responder without reset refuses such a transfer with ERROR.
+     - bench ``reset_fabric``: write in the first cycle after
+       ``ahb_hresetn`` rises, read back
