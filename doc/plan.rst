@@ -214,7 +214,8 @@ not), in this order:
 
    - If a recalled set is pending: ``old`` takes the active set, ``new`` takes
      the recalled set, and the ramp starts with step ``p = 0``. With
-     ``RAMP_SHIFT = 0`` the shadow takes ``new`` at once and is ready.
+     ``RAMP_SHIFT = 0`` the shadow also takes ``new`` at once and is ready,
+     and the ramp still ends only at its next step (``p = 1``).
    - Else, if an update set is pending: ``new`` takes it. Outside a ramp the
      shadow takes it too and is ready. During a ramp the shadow is left alone.
    - Else, during a ramp: ``p`` advances by one and the shadow takes the blend

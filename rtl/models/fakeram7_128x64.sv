@@ -1,0 +1,22 @@
+// Simulation model of the 128x64 SRAM macro, which the kit ships as an empty stub.
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [128];
+
+  // A write replaces the word, and the read port returns the word before the write.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
