@@ -76,7 +76,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=pairing",
+      "+test=cache",
+      "+test=save",
+      "+test=crossfade",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

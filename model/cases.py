@@ -1,0 +1,636 @@
+"""Generator of the testbench case files; run as python3 -m model.cases [DIRECTORY]."""
+
+import copy
+import sys
+from pathlib import Path
+
+from .arith import NUM_COEF
+from .pimc_model import Block, KNOBS_LOW
+from .scenario import (CMD, CNT_FIFO_DROP, CNT_REF_DROP, CNT_RESEED, CNT_STALE, CNT_UL_DROP, CNT_UPDATE, CNT_ZERO,
+                       CTRL, ID, MARK_IDLE_FROM, MARK_IDLE_TO, MARK_MEASURE_FROM, MARK_MEASURE_TO, SAVE_BIN,
+                       SAVE_SIG, STATUS, Builder, coef, ctrl, evaluate, hclk_start, tag_bin, tag_sig, tick_at, tick_before,
+                       write_case)
+
+SIG_A = 0xC0FFEE01
+SIG_B = 0x5A5A0002
+SIG_C = 0x13579BDF
+SIG_D = 0x2468ACE0
+SIG_E = 0x0F0F0F0F
+COUNTER_ADDRS = [CNT_ZERO, CNT_UL_DROP, CNT_FIFO_DROP, CNT_STALE, CNT_REF_DROP, CNT_UPDATE, CNT_RESEED]
+ALL_COEFS = [coef(k) for k in range(NUM_COEF)]
+
+
+def probe(builder, extra=3000):
+    scenario = copy.deepcopy(builder.scenario)
+    last = max(list(scenario.events) + [t.start for t in scenario.transfers] + [0])
+    scenario.end = max(scenario.end, last + extra)
+    return Block(KNOBS_LOW).run(scenario)
+
+
+def clear_slot(busy, tick, before=30, after=140):
+    """First tick at or after tick whose bus effect window keeps clear of every busy tick."""
+    while any(tick - before <= b <= tick + after for b in busy):
+        tick += 8
+    return tick
+
+
+def save(builder, tick, entry, sig, power_bin, gap=60):
+    builder.write(tick, SAVE_SIG, sig)
+    builder.write(tick + gap, SAVE_BIN, power_bin)
+    builder.write(tick + 2 * gap, CMD, (1 << 8) | entry)
+    return tick + 2 * gap
+
+
+def save_between_captures(builder, after, entry, sig, power_bin):
+    """Place a save command clear of captures and releases; returns the tick by which it is complete."""
+    result = probe(builder)
+    busy = result.captures + result.releases
+    tick = clear_slot(busy, after, before=200, after=120)
+    command = save(builder, tick, entry, sig, power_bin)
+    result = probe(builder)
+    later = [c for c in result.captures if c > command]
+    return later[0] + 1000 if later else command + 2000
+
+
+# RUNS
+
+def workload():
+    b = Builder("workload", 101)
+    c0 = b.power_on()
+    b.write(c0 + 20, CTRL, ctrl(ramp=4))
+    b.set_channel(0.4)
+    start = c0 + 300
+    end = b.traffic(start, 3100)
+    b.mark(start + 200, MARK_MEASURE_FROM)
+    b.mark(end, MARK_MEASURE_TO)
+
+    done = save_between_captures(b, c0 + 2300, 0, SIG_A, 40)
+    done = save_between_captures(b, done + 1200, 1, SIG_A, 80)
+    result = probe(b)
+    first = clear_slot(result.captures, done + 1500, before=20, after=20)
+    b.event(first, SIG_A, 60)
+    result = probe(b)
+    second = clear_slot(result.captures, first + 5000, before=20, after=20)
+    b.event(second, SIG_A, 40)
+    b.event(second + 4000, SIG_C, 7)
+    b.reads(end + 300, [STATUS, CNT_UPDATE, CNT_RESEED, CNT_ZERO, CNT_UL_DROP, CNT_FIFO_DROP, CNT_STALE,
+                        CNT_REF_DROP, tag_bin(0), tag_bin(1)] + ALL_COEFS[:4])
+    b.finish(end + 1300)
+    return b
+
+
+def idle():
+    b = Builder("idle", 202)
+    c0 = b.power_on()
+    b.write(c0 + 20, CTRL, ctrl(ramp=5))
+    b.reads(c0 + 100, [ID, CTRL])
+    b.read(c0 + 420, STATUS)
+    b.set_channel(0.3)
+    t = b.traffic(c0 + 500, 32)
+    b.mark(c0 + 1500, MARK_IDLE_FROM)
+    b.mark(c0 + 11500, MARK_IDLE_TO)
+    t = b.traffic(c0 + 11600, 300)
+    b.reads(t + 200, [STATUS, CNT_ZERO, CNT_UPDATE, CNT_UL_DROP])
+    b.finish(t + 500)
+    return b
+
+
+def pairing():
+    b = Builder("pairing", 303)
+    c0 = b.power_on()
+    b.set_channel(0.3)
+    t = b.traffic(c0 + 300, 40)
+
+    def phase(delay, runs, t):
+        b.write(t + 100, CTRL, ctrl(delay=delay))
+        t += 250
+        for lag, wander, nine in runs:
+            t = b.traffic(t, 30, lag=lag, wander=wander, nine_every=nine) + 120
+        return t
+
+    t = phase(20, [(17, 0, 0), (23, 0, 0), (20, 1, 7), (17, 1, 5), (22, 1, 3), (16, 0, 0), (24, 0, 0)], t)
+    t = phase(28, [(25, 0, 0), (31, 0, 0), (28, 1, 7), (25, 1, 4), (30, 1, 3), (24, 0, 0), (32, 0, 0)], t)
+    t = phase(24, [(24, 0, 0)], t)
+
+    # lone valids, close pairs and an extra event between pairs
+    tick = t
+    for n in range(60):
+        a = b.sample()
+        bb = b.sample()
+        if n in (5, 23):
+            b.ref(tick, a, bb, True, False)
+        elif n in (12, 40):
+            b.ref(tick, a, bb, False, True)
+        else:
+            b.ref(tick, a, bb)
+        if n in (30, 31):
+            b.ref(tick + 3, b.sample(), b.sample())
+        if n == 50:
+            b.ref(tick + 4, b.sample(), b.sample(), True, False)
+        b.ul(tick + 24, b.sample(0.2))
+        tick += 8
+    t = tick + 150
+
+    # uplink closer than a pass
+    tick = t
+    for n in range(40):
+        b.ref(tick, b.sample(), b.sample())
+        b.ul(tick + 24, b.sample(0.2))
+        if n in (10, 20, 21):
+            b.ul(tick + 27, b.sample(0.2))
+        if n == 30:
+            for extra in range(1, 8):
+                b.ul(tick + 24 + extra, b.sample(0.2))
+        tick += 8
+    t = tick + 150
+
+    # FIFO overflow, stale sets, then recovery
+    t = b.traffic(t, 12, ul=False)
+    t = b.traffic(t + 40, 30) + 150
+    t = b.traffic(t, 20, lag=29) + 150
+
+    # saturation of terms and of the cleaned sample
+    b.set_channel(1.5)
+    t = b.traffic(t, 60, scale=1.0, full_scale=0.3, noise=4000) + 150
+
+    # counters and sticky status
+    t = b.reads(t, COUNTER_ADDRS + [STATUS])
+    b.write(t, STATUS, 0x0000000F)
+    b.read(t + 60, STATUS)
+    b.write(t + 120, STATUS, 0x00000100)
+    b.read(t + 180, STATUS)
+    t += 240
+    for addr in COUNTER_ADDRS[:5]:
+        b.write(t, addr, 0xFFFFFFFF)
+        t += 60
+    t = b.reads(t, COUNTER_ADDRS)
+
+    # cancellation off
+    b.set_channel(0.3)
+    b.write(t, CTRL, ctrl(cancel=0))
+    t = b.traffic(t + 150, 40) + 150
+    b.write(t, CTRL, ctrl())
+    t = b.reads(t + 60, [CNT_ZERO, CNT_UPDATE, STATUS])
+    t = b.traffic(t + 100, 40) + 150
+    b.finish(t + 200)
+    return b
+
+
+def cache():
+    b = Builder("cache", 404)
+    c0 = b.power_on()
+
+    # events during the P initialisation
+    b.event(c0 + 10, SIG_A, 10)
+    b.event(c0 + 100, SIG_A, 10)
+    b.event(c0 + 150, SIG_B, 3)
+    b.event(c0 + 152, SIG_A, 3)
+    b.write(c0 + 20, CTRL, ctrl(ramp=2))
+
+    b.set_channel(0.4)
+    traffic_end = b.traffic(c0 + 300, 4400)
+
+    done = c0 + 1300
+    for entry, sig, power_bin in [(0, SIG_A, 10), (1, SIG_A, 30), (2, SIG_A, 30), (3, SIG_A, 50), (5, SIG_B, 100)]:
+        done = save_between_captures(b, done, entry, sig, power_bin)
+    t = b.reads(done, [tag_bin(e) for e in range(8)] + [tag_sig(5)])
+
+    # matches
+    for sig, power_bin in [(SIG_A, 30), (SIG_A, 20), (SIG_A, 37), (SIG_A, 5), (SIG_A, 200), (SIG_B, 100),
+                           (SIG_B, 7), (SIG_C, 30), (SIG_A, 10), (SIG_A, 50)]:
+        b.event(t, sig, power_bin)
+        t += 340
+
+    # superseding, hit then miss
+    for spacing in [1, 2, 3, 4, 5, 10, 50, 100, 150, 200, 250, 266, 267, 268, 269, 270, 271, 272, 273, 280]:
+        b.event(t, SIG_A, 20 + spacing % 7)
+        b.event(t + spacing, SIG_D, 1)
+        t += spacing + 300
+
+    # miss then hit, hit then hit
+    for spacing in [1, 3, 4, 100]:
+        b.event(t, SIG_D, 1)
+        b.event(t + spacing, SIG_A, 37)
+        t += spacing + 300
+    for spacing in [1, 3, 4, 100, 268, 269, 270]:
+        b.event(t, SIG_A, 12)
+        b.event(t + spacing, SIG_A, 44)
+        t += spacing + 300
+
+    # a miss after two hits
+    b.event(t, SIG_A, 25)
+    b.event(t + 100, SIG_A, 45)
+    b.event(t + 106, SIG_E, 9)
+    t += 106 + 2200
+
+    # a miss replaced while it waits
+    b.event(t, SIG_A, 15)
+    b.event(t + 50, SIG_E, 1)
+    b.event(t + 60, SIG_E, 2)
+    b.event(t + 250, SIG_A, 30)
+    t += 700
+    if t > traffic_end - 500:
+        raise ValueError(f"cache: traffic ends at {traffic_end}, events run to {t}")
+    b.reads(traffic_end + 300, [CNT_RESEED, CNT_UPDATE, STATUS])
+    b.finish(traffic_end + 800)
+    return b
+
+
+def save_run():
+    b = Builder("save", 505)
+    c0 = b.power_on()
+
+    # refusals
+    b.write(c0 + 20, CMD, (1 << 8) | 3)
+    b.write(c0 + 80, CMD, 0x000)
+    b.write(c0 + 140, CMD, 0x305)
+    b.read(c0 + 200, CMD)
+    b.read(c0 + 260, tag_bin(3))
+    b.set_channel(0.4)
+    traffic_end = b.traffic(c0 + 400, 2300)
+
+    # save in traffic, with refusals while it runs
+    result = probe(b)
+    tick = clear_slot(result.captures + result.releases, c0 + 2300, before=200, after=120)
+    command = save(b, tick, 2, SIG_A, 20)
+    b.write(command + 60, CMD, (1 << 8) | 4)
+    b.write(command + 120, CMD, (2 << 8) | 2)
+    b.read(command + 180, STATUS)
+    result = probe(b)
+    later = [c for c in result.captures if c > command]
+    t = later[0] + 1000
+    t = b.reads(t, [STATUS, tag_bin(2), tag_sig(2), CNT_UPDATE])
+
+    # cadence of updates around the save
+    result = probe(b)
+    for capture in [c for c in result.captures if t < c < t + 3500]:
+        b.read(capture + 500, CNT_UPDATE)
+    t += 3600
+
+    # recall of that entry, and a save refused during the recall
+    b.event(t, SIG_A, 20)
+    b.write(t + 100, CMD, (1 << 8) | 6)
+    b.read(t + 160, STATUS)
+    t += 600
+
+    # an event during a save
+    result = probe(b)
+    tick = clear_slot(result.captures + result.releases, t, before=200, after=400)
+    command = save(b, tick, 4, SIG_B, 9)
+    b.event(command + 300, SIG_D, 1)
+    t = b.reads(command + 400, [STATUS, tag_bin(4), tag_sig(4)])
+    b.event(t, SIG_B, 9)
+    t += 400
+
+    # invalidate during a recall that reads the entry
+    done = save_between_captures(b, t, 1, SIG_C, 50)
+    b.event(done, SIG_C, 50)
+    b.write(done + 50, CMD, (2 << 8) | 1)
+    b.read(done + 400, tag_bin(1))
+    b.event(done + 500, SIG_C, 50)
+    t = done + 800
+
+    # invalidate a valid entry
+    b.write(t, CMD, (2 << 8) | 2)
+    b.read(t + 60, tag_bin(2))
+    b.event(t + 150, SIG_A, 20)
+    t += 400
+    if t > traffic_end - 200:
+        raise ValueError(f"save: traffic ends at {traffic_end}, commands run to {t}")
+
+    # save while idle, by the engine's own read
+    t = traffic_end + 300
+    command = save(b, t, 3, SIG_E, 70)
+    b.read(command + 200, STATUS)
+    t = command + 1100 + 900
+    t = b.reads(t, [STATUS, tag_bin(3)])
+    b.set_channel(0.2)
+    t = b.traffic(t + 100, 300) + 200
+
+    # own read again while samples flow with the engine off
+    b.write(t, CTRL, ctrl(rls=0))
+    t = b.traffic(t + 200, 300)
+    command = save(b, t - 2300, 6, SIG_D ^ 1, 33)
+    t = b.reads(t + 100, [STATUS, tag_bin(6)])
+    b.write(t, CTRL, ctrl())
+
+    # traffic and the recalls of both
+    start = t + 200
+    t = b.traffic(start, 700)
+    result = probe(b)
+    first = clear_slot(result.captures, start + 1500, before=20, after=20)
+    b.event(first, SIG_E, 70)
+    result = probe(b)
+    second = clear_slot(result.captures, first + 2000, before=20, after=20)
+    b.event(second, SIG_D ^ 1, 33)
+    t = b.reads(t + 300, [CNT_UPDATE, CNT_RESEED, STATUS])
+    b.finish(t + 200)
+    return b
+
+
+def crossfade():
+    b = Builder("crossfade", 606)
+    c0 = b.power_on()
+    b.write(c0 + 20, CTRL, ctrl(ramp=7))
+    b.set_channel(0.4)
+    traffic_end = b.traffic(c0 + 300, 2000)
+    done = save_between_captures(b, c0 + 1300, 0, SIG_A, 10)
+    done = save_between_captures(b, done + 1000, 1, SIG_A, 90)
+
+    # long ramp spanning an update release, then a recall during a ramp
+    b.event(done, SIG_A, 10)
+    result = probe(b)
+    recall_end = [d for d in result.dones if d > done][0]
+    releases = [r for r in result.releases if r > recall_end]
+    b.event(recall_end + 400, SIG_A, 70)
+    t = recall_end + 2500
+
+    # short ramp
+    b.write(t, CTRL, ctrl(ramp=3))
+    b.event(t + 200, SIG_A, 50)
+    t += 1500
+
+    # no ramp
+    b.write(t, CTRL, ctrl(ramp=0))
+    b.event(t + 200, SIG_A, 90)
+    t += 1500
+    b.write(t, CTRL, ctrl(ramp=1))
+    b.event(t + 200, SIG_A, 30)
+    t += 1200
+    if t > traffic_end - 300 or not releases:
+        raise ValueError(f"crossfade: traffic ends at {traffic_end}, events run to {t}")
+    b.reads(traffic_end + 300, ALL_COEFS + [CNT_RESEED, CNT_UPDATE])
+    b.finish(traffic_end + 300 + 60 * (NUM_COEF + 2) + 100)
+    return b
+
+
+def ahb():
+    b = Builder("ahb", 707)
+    c0 = b.power_on()
+
+    # reset values, four to a burst
+    addrs = ([ID, CTRL, STATUS, CMD, SAVE_SIG, SAVE_BIN] + [tag_sig(e) for e in range(8)]
+             + [tag_bin(e) for e in range(8)] + COUNTER_ADDRS + ALL_COEFS)
+    t = c0 + 5
+    for i in range(0, len(addrs), 4):
+        for j, addr in enumerate(addrs[i:i + 4]):
+            b.read(t, addr, chain=j > 0)
+        t += 120
+    t += 300
+
+    # CTRL fields at their limits, and refusals
+    for value in [ctrl(k=6, ramp=0, delay=20), ctrl(cancel=0, rls=0, k=10, ramp=10, delay=28),
+                  ctrl(k=7, ramp=9, delay=21)]:
+        b.write(t, CTRL, value)
+        b.read(t + 60, CTRL)
+        t += 120
+    for value in [ctrl(k=5), ctrl(k=11), ctrl(ramp=11), ctrl(ramp=15), ctrl(delay=19), ctrl(delay=29),
+                  ctrl(k=0, ramp=15, delay=31)]:
+        b.write(t, CTRL, value)
+        t += 60
+    b.read(t, CTRL)
+    b.write(t + 60, CTRL, ctrl())
+    t += 120
+
+    # writable registers
+    for addr, value in [(SAVE_SIG, 0xDEADBEEF), (SAVE_SIG, 0x00000000), (SAVE_SIG, 0xFFFFFFFF),
+                        (SAVE_BIN, 0xFFFFFFFF), (SAVE_BIN, 0x000000A5)]:
+        b.write(t, addr, value)
+        b.read(t + 60, addr)
+        t += 120
+
+    # writes to read-only registers
+    for addr in [ID, tag_sig(3), tag_bin(6), coef(0), coef(NUM_COEF - 1)]:
+        b.write(t, addr, 0x5A5A5A5A)
+        b.read(t + 60, addr)
+        t += 120
+
+    # commands
+    for value in [0x000, 0x307, 0x3FF, 0x207]:
+        b.write(t, CMD, value)
+        t += 60
+
+    # errors: size, alignment, unmapped
+    for addr, size in [(CTRL, 0), (CTRL, 1), (CTRL, 3), (0x006, 2), (0x011, 2), (0x002, 0)]:
+        b.read(t, addr)
+        b.scenario.transfers[-1].size = size
+        b.write(t + 60, addr, 0x18060800)
+        b.scenario.transfers[-1].size = size
+        t += 120
+    for addr in [0x018, 0x01C, 0x07C, 0x080 + 4 * NUM_COEF, 0x0FC, 0x100, 0x800, 0xFFC]:
+        b.read(t, addr)
+        b.write(t + 60, addr, 0)
+        t += 120
+    b.read(t, CTRL)
+    t += 120
+
+    # back to back, with a write read back in the next transfer
+    b.write(t, SAVE_SIG, 0x11112222)
+    b.read(t, SAVE_SIG, chain=True)
+    b.write(t, SAVE_BIN, 0x33, chain=True)
+    b.read(t, SAVE_BIN, chain=True)
+    b.read(t, 0x01C, chain=True)
+    b.read(t, ID, chain=True)
+    b.write(t, 0x700, 1, chain=True)
+    b.write(t, SAVE_SIG, 0x44445555, chain=True)
+    b.read(t, SAVE_SIG, chain=True)
+    t += 400
+
+    # idle, busy, unselected, sequential, foreign wait states
+    b.transfer(t, CTRL, trans=0)
+    b.transfer(t, CTRL, trans=1, chain=True)
+    b.read(t, SAVE_SIG, chain=True)
+    b.transfer(t, SAVE_BIN, trans=1, chain=True)
+    b.read(t, SAVE_BIN, trans=3, chain=True)
+    t += 300
+    b.write(t, CTRL, ctrl(k=9), sel=False)
+    b.write(t + 60, SAVE_SIG, 0x0, sel=False)
+    b.transfer(t + 120, 0x0FF, trans=2, sel=False)
+    b.read(t + 180, CTRL, hready_wait=3)
+    b.read(t + 240, SAVE_SIG, hready_wait=1)
+    t += 360
+
+    # sticky status and its clear
+    b.ref(t, b.sample(), b.sample(), True, False)
+    b.ref(t + 40, b.sample(), b.sample(), False, True)
+    t = b.reads(t + 100, [STATUS, CNT_REF_DROP])
+    b.write(t, STATUS, 0xFFFFFEFF)
+    b.read(t + 60, STATUS)
+    b.write(t + 120, STATUS, 0x100)
+    b.read(t + 180, STATUS)
+    t += 300
+
+    # counters counting and cleared
+    tick = t
+    for n in range(10):
+        b.ul(tick, b.sample())
+        b.ul(tick + 3, b.sample())
+        tick += 16
+    t = b.reads(tick + 100, [CNT_ZERO, CNT_UL_DROP])
+    for addr in [CNT_ZERO, CNT_UL_DROP, CNT_REF_DROP]:
+        b.write(t, addr, 0)
+        t += 60
+    t = b.reads(t, [CNT_ZERO, CNT_UL_DROP, CNT_REF_DROP])
+
+    # coefficients after one update
+    b.set_channel(0.4)
+    t = b.traffic(t + 100, 280)
+    t = b.reads(t + 200, ALL_COEFS + [CNT_UPDATE])
+
+    # counters stopping at their top
+    t = b.hold(t + 100, 75000, True, False, ul=True)
+    t = b.reads(t + 100, [CNT_REF_DROP, CNT_UL_DROP, CNT_ZERO, STATUS])
+    for addr in [CNT_REF_DROP, CNT_UL_DROP]:
+        b.write(t, addr, 0)
+        t += 60
+    t = b.reads(t, [CNT_REF_DROP, CNT_UL_DROP])
+    b.finish(t + 100)
+    return b
+
+
+def reset_core():
+    b = Builder("reset_core", 808)
+    c0 = b.power_on()
+    b.set_channel(0.4)
+    b.write(c0 + 20, SAVE_SIG, 0x0A0B0C0D)
+
+    # mid-traffic reset ending just before a reference pair, with valids in the cycle before the first accepted
+    first = c0 + 300
+    end = b.traffic(first, 400)
+    fall = first + 8 * 240 + 3
+    release = first + 8 * 245 - 2
+    b.core_reset(fall, release - fall)
+    b.ul(release + 1, 0x12345678)
+    b.event(release + 1, SIG_A, 1)
+    b.event(release + 2, SIG_B, 2)
+    b.ref(release + 1, b.sample(), b.sample())
+    t = end + 200
+
+    # minimum length in traffic, and an event in the first accepting cycle
+    first = t
+    end = b.traffic(first, 300)
+    fall = first + 8 * 150 + 5
+    release = b.core_reset(fall, 16) - 2
+    b.event(release + 2, SIG_C, 3)
+    b.write(release, SAVE_SIG, 0x77778888, mode="after")
+    b.read(release + 200, SAVE_SIG)
+    t = end + 300
+
+    # an access in the first cycle after the reset ends
+    release = b.core_reset(t, 16) - 2
+    b.read(release, CTRL, mode="after")
+    t = release + 400
+
+    # transfers in flight at a reset, one reset per cycle of the transfer
+    for k in range(0, 33):
+        b.write(t, SAVE_SIG, 0xC0DE0000 + k)
+        b.write(t + 60, SAVE_BIN, k + 1)
+        start = t + 120
+        if k % 3 == 2:
+            b.write(start, SAVE_BIN, 0xEE, mode="inflight")
+        else:
+            b.read(start, SAVE_SIG if k % 3 == 0 else CTRL, mode="inflight")
+        release = b.core_reset(start + k, 16) - 2
+        b.reads(release + 40, [SAVE_SIG, SAVE_BIN])
+        t = release + 200
+
+    # a long reset with transfers while it is held
+    b.write(t, SAVE_SIG, 0x5555AAAA)
+    release = b.core_reset(t + 100, 200) - 2
+    b.read(t + 160, SAVE_SIG, mode="during")
+    b.write(t + 230, SAVE_SIG, 1, mode="during")
+    t = b.reads(release + 100, [SAVE_SIG, STATUS])
+
+    # traffic after all of it
+    end = b.traffic(t + 300, 400)
+    b.reads(end + 200, [CNT_ZERO, CNT_UPDATE])
+    b.finish(end + 400)
+    return b
+
+
+def reset_fabric():
+    b = Builder("reset_fabric", 909)
+    c0 = b.power_on()
+    b.set_channel(0.4)
+    end = b.traffic(c0 + 300, 1400)
+    b.write(c0 + 20, SAVE_BIN, 0x42)
+    t = c0 + 200
+
+    # a fabric reset in each cycle of a transfer, writes and reads
+    for k in range(0, 14):
+        old = 0xF00D0000 + k
+        b.write(t, SAVE_SIG, old)
+        if k % 2 == 0:
+            b.write(t + 60, SAVE_SIG, 0xBEEF0000 + k, mode="abandon", fab_reset_at=k, fab_reset_len=4)
+        else:
+            b.read(t + 60, CTRL, mode="abandon", fab_reset_at=k, fab_reset_len=4)
+        b.reads(t + 140, [SAVE_BIN, SAVE_SIG, CTRL])
+        t += 340
+
+    # writes in the first cycles after the pin rises
+    for offset in range(0, 4):
+        b.write(t, SAVE_SIG, 0x1234 + offset)
+        b.transfer(t + 60, 0, sel=False, trans=0, mode="abandon", fab_reset_at=0, fab_reset_len=4 + offset % 2)
+        mode = "refused" if offset < 2 else "normal"
+        b.write(t + 80, SAVE_SIG, 0xAAAA0000 + offset, mode=mode, after_release=offset)
+        b.read(t + 200, SAVE_SIG)
+        t += 300
+    if t > end - 100:
+        raise ValueError(f"reset_fabric: traffic ends at {end}, transfers run to {t}")
+    b.reads(end + 200, [CNT_UPDATE, CNT_ZERO])
+    b.finish(end + 400)
+    return b
+
+
+def reset_both(seed):
+    b = Builder(f"reset_both_s{seed}", 1000 + seed)
+    rng = b.rng
+
+    # both pins low from time zero for their minimum lengths
+    core_low = 16 + (seed - 1) * rng.randint(0, 3)
+    fabric_release = tick_before(2.6 + 2.5 * (3 + rng.randint(0, 1)))
+    c0 = b.power_on(core_low=core_low, fabric_release=fabric_release)
+    b.set_channel(0.4)
+    b.write(c0 + 10, CTRL, ctrl(ramp=3))
+    b.read(c0 + 70, CTRL)
+    t = b.traffic(c0 + 300, 200) + 100
+
+    # both resets together in each cycle of a transfer
+    offsets = list(range(0, 12))
+    rng.shuffle(offsets)
+    for k in offsets:
+        b.write(t, SAVE_SIG, 0xABCD0000 + k)
+        start = t + 60
+        b.write(start, SAVE_SIG, 0x99990000 + k, mode="lost", fab_reset_at=k, fab_reset_len=4)
+        fall = tick_at(hclk_start(start) + 2.5 * k) + rng.randint(0, 2)
+        release = b.core_reset(fall, 16) - 2
+        b.reads(release + 60, [SAVE_SIG, CTRL, STATUS])
+        t = release + 300
+
+    t = b.traffic(t, 1300)
+    b.reads(t + 200, [CNT_UPDATE, CNT_ZERO, CTRL])
+    b.finish(t + 400)
+    return b
+
+
+RUNS = [workload, idle, pairing, cache, save_run, crossfade, ahb, reset_core, reset_fabric,
+        lambda: reset_both(1), lambda: reset_both(2)]
+
+
+def main(argv):
+    directory = Path(argv[1]) if len(argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
+    only = argv[2:]
+    for run in RUNS:
+        builder = run()
+        name = builder.scenario.name
+        if only and name not in only:
+            continue
+        result = evaluate(builder.scenario)
+        counts = write_case(directory, name, builder.scenario, result)
+        print(f"{name}: {builder.scenario.end} ticks, {counts['cln'] - 1} cleaned, {counts['evt'] - 1} events, "
+              f"{counts['ahb'] - 1} transfers, {len(result.captures)} updates captured")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
