@@ -136,9 +136,16 @@ module pimc_cache (
       tag_bin <= '0;
       tag_valid <= '0;
     end else begin
+      // Decode the entry so that every tag slice sits at a constant position. A part-select write
+      // with a variable base turns into a negative-offset shift in a written netlist, and Verilator
+      // reads that shift differently from Yosys.
       if (cmd_valid & (cmd_op == OP_SAVE)) begin
-        tag_sig[32*cmd_entry +: 32] <= save_sig;
-        tag_bin[8*cmd_entry +: 8] <= save_bin;
+        for (int e = 0; e < 8; e++) begin
+          if (cmd_entry == 3'(e)) begin
+            tag_sig[32*e +: 32] <= save_sig;
+            tag_bin[8*e +: 8] <= save_bin;
+          end
+        end
         tag_valid[cmd_entry] <= 1'b0;
       end else if (cmd_valid & (cmd_op == OP_INVALIDATE)) begin
         tag_valid[cmd_entry] <= 1'b0;
