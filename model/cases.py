@@ -4,7 +4,8 @@ import copy
 import sys
 from pathlib import Path
 
-from .arith import NUM_COEF
+from . import arith
+from .arith import NUM_COEF, NTERM
 from .pimc_model import Block, KNOBS_LOW
 from .scenario import (CMD, CNT_FIFO_DROP, CNT_REF_DROP, CNT_RESEED, CNT_STALE, CNT_UL_DROP, CNT_UPDATE, CNT_ZERO,
                        CTRL, ID, MARK_IDLE_FROM, MARK_IDLE_TO, MARK_MEASURE_FROM, MARK_MEASURE_TO, SAVE_BIN,
@@ -50,6 +51,93 @@ def save_between_captures(builder, after, entry, sig, power_bin):
     result = probe(builder)
     later = [c for c in result.captures if c > command]
     return later[0] + 1000 if later else command + 2000
+
+
+def save_during_update(builder, after, entry, sig, power_bin):
+    """Place a save command 40 cycles after a capture, while that update runs; returns the tick by which it is
+    complete."""
+    result = probe(builder)
+    capture = next(c for c in result.captures if c >= after + 200)
+    command = capture + 40
+    builder.write(command - 120, SAVE_SIG, sig)
+    builder.write(command - 60, SAVE_BIN, power_bin)
+    builder.write(command, CMD, (1 << 8) | entry)
+    result = probe(builder)
+    later = [c for c in result.captures if c > command]
+    return later[0] + 1000 if later else command + 2000
+
+
+def active_coefs(builder, tick):
+    """Active coefficient set of the model just before a tick."""
+    scenario = copy.deepcopy(builder.scenario)
+    scenario.end = tick - 1
+    block = Block(KNOBS_LOW)
+    block.run(scenario)
+    return block.active
+
+
+def saturated_estimates(builder, t, count, candidates=200):
+    """Train a fresh state on one small constant pair with a large uplink sample, so that the weights grow along
+    that pair's terms. Larger pairs then give a Q estimate above full scale, and the uplink samples have a positive Q
+    part, so the cleaned Q part is d - 0x7FFF. Returns the next free tick."""
+    rng = builder.rng
+    small_a = (11000, 8000)
+    small_b = (-9000, 10000)
+    trained = arith.pack32((19000, 26000))
+    for n in range(440):
+        builder.ref(t, arith.pack32(small_a), arith.pack32(small_b))
+        builder.ul(t + 24, trained)
+        t += 8
+
+    # uplink alone until the last release is in the active set
+    while True:
+        for n in range(16):
+            builder.ul(t + 24, builder.sample(0.2))
+            t += 8
+        result = probe(builder)
+        if not result.releases or result.releases[-1] < t - 100:
+            break
+    coefs = active_coefs(builder, t)
+
+    def pair():
+        if rng.random() < 0.5:
+            scale = rng.uniform(1.5, 2.5)
+            a = arith.pack32((int(small_a[0] * scale), int(small_a[1] * scale)))
+            b = arith.pack32((int(small_b[0] * scale), int(small_b[1] * scale)))
+        else:
+            a = builder.sample(1.0, 0.5)
+            b = builder.sample(1.0, 0.5)
+        return a, b, arith.basis(arith.unpack32(a), arith.unpack32(b))
+
+    def estimate_q(tap0, tap1):
+        acc0 = arith.lane(coefs[:NTERM], tap0)
+        acc1 = arith.lane(coefs[NTERM:], tap1)
+        return arith.rne(acc0[1] + acc1[1], 14)
+
+    a, b, previous = pair()
+    builder.ref(t, a, b)
+    builder.ul(t + 24, builder.sample(0.2))
+    start = t
+    expected = []
+    for n in range(count):
+        t += 8
+        a, b, terms = max((pair() for _ in range(candidates)), key=lambda c: estimate_q(c[2], previous))
+        builder.ref(t, a, b)
+        d_q = (rng.randint(0, 1023) << 5) | 0x10 | rng.randint(0, 15)
+        d_i = rng.randint(-4000, 4000)
+        builder.ul(t + 24, arith.pack32((d_i, d_q)))
+        if estimate_q(terms, previous) > 0x7FFF:
+            expected.append((t + 24, d_q - 0x7FFF))
+        previous = terms
+    t += 200
+
+    # aim of the section, checked on the model's own output
+    result = probe(builder)
+    seen = {u: arith.unpack32(word)[1] for u, _, word in result.cln if start <= u <= t}
+    hits = sum(1 for u, q in expected if seen.get(u) == q)
+    if hits < count // 2:
+        raise ValueError(f"pairing: only {hits} of {count} passes have a saturated Q estimate")
+    return t
 
 
 # RUNS
@@ -172,6 +260,10 @@ def pairing():
     b.write(t, CTRL, ctrl())
     t = b.reads(t + 60, [CNT_ZERO, CNT_UPDATE, STATUS])
     t = b.traffic(t + 100, 40) + 150
+
+    # estimate above full scale from a fresh state, with positive uplink samples
+    t = b.core_reset(t, 20)
+    t = saturated_estimates(b, t + 20, 24)
     b.finish(t + 200)
     return b
 
@@ -197,7 +289,7 @@ def cache():
 
     # matches
     for sig, power_bin in [(SIG_A, 30), (SIG_A, 20), (SIG_A, 37), (SIG_A, 5), (SIG_A, 200), (SIG_B, 100),
-                           (SIG_B, 7), (SIG_C, 30), (SIG_A, 10), (SIG_A, 50)]:
+                           (SIG_B, 7), (SIG_B, 150), (SIG_C, 30), (SIG_A, 10), (SIG_A, 50)]:
         b.event(t, sig, power_bin)
         t += 340
 
@@ -229,6 +321,12 @@ def cache():
     b.event(t + 60, SIG_E, 2)
     b.event(t + 250, SIG_A, 30)
     t += 700
+
+    # an interpolated recall left in place for an update
+    # Bin 23 gives alpha 0xA666, whose Booth digits include -2. No event follows for two updates, so the recalled P
+    # reaches the coefficients.
+    b.event(t, SIG_A, 23)
+    t += 2400
     if t > traffic_end - 500:
         raise ValueError(f"cache: traffic ends at {traffic_end}, events run to {t}")
     b.reads(traffic_end + 300, [CNT_RESEED, CNT_UPDATE, STATUS])
@@ -295,6 +393,13 @@ def save_run():
     b.read(t + 60, tag_bin(2))
     b.event(t + 150, SIG_A, 20)
     t += 400
+
+    # a save while an update runs, and its recall
+    done = save_during_update(b, t, 7, SIG_B ^ 1, 64)
+    result = probe(b)
+    tick = clear_slot(result.captures, done, before=20, after=20)
+    b.event(tick, SIG_B ^ 1, 64)
+    t = tick + 1500
     if t > traffic_end - 200:
         raise ValueError(f"save: traffic ends at {traffic_end}, commands run to {t}")
 
