@@ -33,19 +33,15 @@ module pimc_cache_interp (
   endfunction
 
   // DIFFERENCE AND BOOTH DIGITS
-  logic [32:0]       diff_sum;
-  logic [32:0]       diff;
+  // The difference is added in three blocks of 11 bits. The upper two are kept for both carries in,
+  // and the block carries pick them in the next cycle, so no carry runs through all 33 bits at once.
+  logic [11:0]       diff_low;
+  logic [11:0]       diff_mid [2];
+  logic [10:0]       diff_high [2];
   logic [31:0]       base_d;
   logic [DIGITS-1:0] digit_neg;
   logic [DIGITS-1:0] digit_one;
   logic [DIGITS-1:0] digit_two;
-
-  pimc_cache_add #(.WIDTH(33)) u_diff (
-    .a({value_hi[31], value_hi}),
-    .b(~{value_lo[31], value_lo}),
-    .carry_in(1'b1),
-    .sum(diff_sum)
-  );
 
   // The digits trail alpha by one cycle, so alpha must stay steady through a recall.
   always_ff @(posedge clk) begin
@@ -56,7 +52,11 @@ module pimc_cache_interp (
       digit_one[i] <= bits[2*i+1] ^ bits[2*i];
       digit_two[i] <= (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
     end
-    diff <= diff_sum;
+    diff_low <= {1'b0, value_hi[10:0]} + {1'b0, ~value_lo[10:0]} + 12'd1;
+    for (int c = 0; c < 2; c++) begin
+      diff_mid[c] <= {1'b0, value_hi[21:11]} + {1'b0, ~value_lo[21:11]} + 12'(c);
+      diff_high[c] <= {value_hi[31], value_hi[31:22]} + ~{value_lo[31], value_lo[31:22]} + 11'(c);
+    end
     base_d <= value_lo;
   end
 
@@ -67,6 +67,11 @@ module pimc_cache_interp (
   logic [WIDTH-1:0] product_sum;
   logic [WIDTH-1:0] product_carry;
   logic [31:0]      base_p;
+  logic [11:0]      diff_mid_taken;
+  logic [32:0]      diff;
+
+  assign diff_mid_taken = diff_mid[diff_low[11]];
+  assign diff = {diff_high[diff_mid_taken[11]], diff_mid_taken[10:0], diff_low[10:0]};
 
   always_comb begin
     logic [ROW-1:0]     single;
@@ -147,40 +152,26 @@ module pimc_cache_interp (
     rounded_carry_in <= low_sum[16];
   end
 
-  // FINAL ADD, LOW HALF
-  logic [17:0] total_low;
-  logic [16:0] total_low_q;
-  logic        total_carry;
-  logic [16:0] upper_sum;
-  logic [16:0] upper_carry;
-
-  pimc_cache_add #(.WIDTH(18)) u_total_low (
-    .a({1'b0, rounded_sum[16:0]}),
-    .b({1'b0, rounded_carry[16:0]}),
-    .carry_in(rounded_carry_in),
-    .sum(total_low)
-  );
-
-  always_ff @(posedge clk) begin
-    total_low_q <= total_low[16:0];
-    total_carry <= total_low[17];
-    upper_sum <= rounded_sum[33:17];
-    upper_carry <= rounded_carry[33:17];
-  end
-
-  // FINAL ADD, HIGH HALF, AND SATURATION
-  logic [16:0] total_high;
+  // FINAL ADD
+  // The same blocks of 12, 11 and 11 bits, picked before the saturation.
+  logic [12:0] total_low;
+  logic [11:0] total_mid [2];
+  logic [10:0] total_high [2];
+  logic [11:0] total_mid_taken;
   logic [33:0] total;
 
-  pimc_cache_add #(.WIDTH(17)) u_total_high (
-    .a(upper_sum),
-    .b(upper_carry),
-    .carry_in(total_carry),
-    .sum(total_high)
-  );
+  always_ff @(posedge clk) begin
+    total_low <= {1'b0, rounded_sum[11:0]} + {1'b0, rounded_carry[11:0]} + 13'(rounded_carry_in);
+    for (int c = 0; c < 2; c++) begin
+      total_mid[c] <= {1'b0, rounded_sum[22:12]} + {1'b0, rounded_carry[22:12]} + 12'(c);
+      total_high[c] <= rounded_sum[33:23] + rounded_carry[33:23] + 11'(c);
+    end
+  end
 
-  assign total = {total_high, total_low_q};
+  assign total_mid_taken = total_mid[total_low[12]];
+  assign total = {total_high[total_mid_taken[11]], total_mid_taken[10:0], total_low[11:0]};
 
+  // SATURATION
   always_ff @(posedge clk) begin
     if (total[33:31] == 3'b000 || total[33:31] == 3'b111)
       result <= total[31:0];

@@ -12,39 +12,43 @@ module pimc_cache_weight (
 );
 
   localparam int WIDTH = 38;
+  localparam int ACC_WIDTH = 39;
 
-  // One component takes eight phases, and the next may start in phase 6 of the previous one.
+  // One component takes nine phases, and the next may start in phase 6 of the previous one.
   // - phase 0 takes the operands
   // - phases 1 to 4 form the products with the alpha nibbles, lowest first
   // - phases 2 to 5 accumulate them, four bits lower each time
-  // - phase 6 adds lo with the rounding, and phase 7 presents the saturated result
+  // - phase 6 adds lo and finds the rounding, phase 7 adds the carry-save halves
+  // - phase 8 presents the saturated result
   // The working registers load every cycle, and only their values in those phases count. The
-  // accumulator clears in phase 1, so the loop adder needs no operand select.
-  logic [7:0] phase;
+  // accumulator clears in phase 1, so the loop needs no operand select.
+  logic [8:0] phase;
 
   always_ff @(posedge clk) begin
     if (rst || clear)
       phase <= '0;
     else
-      phase <= {phase[6:0], start};
+      phase <= {phase[7:0], start};
   end
 
   // OPERANDS
-  logic [32:0] diff_sum;
-  logic [32:0] diff;
+  // The difference is added in three blocks of 11 bits. The upper two are kept for both carries in,
+  // and the block carries pick them after the register, so no carry runs through all 33 bits.
+  logic [11:0] diff_low;
+  logic [11:0] diff_mid [2];
+  logic [10:0] diff_high [2];
   logic [31:0] base;
   logic [15:0] alpha_shift;
-
-  pimc_cache_add #(.WIDTH(33)) u_diff (
-    .a({value_hi[31], value_hi}),
-    .b(~{value_lo[31], value_lo}),
-    .carry_in(1'b1),
-    .sum(diff_sum)
-  );
+  logic [11:0] diff_mid_taken;
+  logic [32:0] diff;
 
   always_ff @(posedge clk) begin
     if (phase[0]) begin
-      diff <= diff_sum;
+      diff_low <= {1'b0, value_hi[10:0]} + {1'b0, ~value_lo[10:0]} + 12'd1;
+      for (int c = 0; c < 2; c++) begin
+        diff_mid[c] <= {1'b0, value_hi[21:11]} + {1'b0, ~value_lo[21:11]} + 12'(c);
+        diff_high[c] <= {value_hi[31], value_hi[31:22]} + ~{value_lo[31], value_lo[31:22]} + 11'(c);
+      end
       base <= value_lo;
     end
     if (phase[0])
@@ -52,6 +56,9 @@ module pimc_cache_weight (
     else
       alpha_shift <= {4'd0, alpha_shift[15:4]};
   end
+
+  assign diff_mid_taken = diff_mid[diff_low[11]];
+  assign diff = {diff_high[diff_mid_taken[11]], diff_mid_taken[10:0], diff_low[10:0]};
 
   // NIBBLE PRODUCT, CARRY-SAVE
   logic [WIDTH-1:0] diff_ext;
@@ -84,47 +91,81 @@ module pimc_cache_weight (
     end
   end
 
-  // ACCUMULATOR
-  logic [WIDTH-1:0] acc;
-  logic             sticky;
-  logic             round_up;
-  logic [WIDTH-1:0] acc_term;
-  logic [WIDTH-1:0] loop_sum;
-  logic [WIDTH-1:0] loop_carry;
-  logic [WIDTH-1:0] total;
+  // ACCUMULATOR, CARRY-SAVE
+  // The two halves shift right as signed numbers, which is exact because neither overflows
+  // ACC_WIDTH bits. The four bits shifted out are added on their own, and their carry takes the free
+  // bit 0 of the next carry half.
+  logic [ACC_WIDTH-1:0] acc_sum;
+  logic [ACC_WIDTH-1:0] acc_carry;
+  logic                 sticky;
+  logic [4:0]           low_nibble;
+  logic [ACC_WIDTH-1:0] shift_sum;
+  logic [ACC_WIDTH-1:0] shift_carry;
+  logic [ACC_WIDTH-1:0] part_sum_ext;
+  logic [ACC_WIDTH-1:0] part_carry_ext;
+  logic [ACC_WIDTH-1:0] first_sum;
+  logic [ACC_WIDTH-1:0] first_carry;
+  logic [ACC_WIDTH-1:0] loop_sum;
+  logic [ACC_WIDTH-1:0] loop_carry;
 
-  // Rounding at bit 16 of the product. acc[4] is the kept LSB and acc[3] the half bit, and the sticky
-  // flag holds the bits already shifted out.
-  assign round_up = phase[6] & acc[3] & (acc[4] | (|acc[2:0]) | sticky);
-  assign acc_term = WIDTH'($signed(acc[WIDTH-1:4]));
-  assign loop_sum = acc_term ^ part_sum ^ part_carry;
-  assign loop_carry = ((acc_term & part_sum) | (acc_term & part_carry) | (part_sum & part_carry)) << 1;
-
-  pimc_cache_add #(.WIDTH(WIDTH)) u_acc (
-    .a(loop_sum),
-    .b(loop_carry),
-    .carry_in(round_up),
-    .sum(total)
-  );
+  assign low_nibble = {1'b0, acc_sum[3:0]} + {1'b0, acc_carry[3:0]};
+  assign shift_sum = ACC_WIDTH'($signed(acc_sum[ACC_WIDTH-1:4]));
+  assign shift_carry = ACC_WIDTH'($signed(acc_carry[ACC_WIDTH-1:4]));
+  assign part_sum_ext = ACC_WIDTH'($signed(part_sum));
+  assign part_carry_ext = ACC_WIDTH'($signed(part_carry));
+  assign first_sum = shift_sum ^ shift_carry ^ part_sum_ext;
+  assign first_carry = ((shift_sum & shift_carry) | (shift_sum & part_sum_ext) | (shift_carry & part_sum_ext)) << 1;
+  assign loop_sum = first_sum ^ first_carry ^ part_carry_ext;
+  assign loop_carry = ((first_sum & first_carry) | (first_sum & part_carry_ext) | (first_carry & part_carry_ext)) << 1;
 
   always_ff @(posedge clk) begin
     if (phase[1]) begin
-      acc <= '0;
+      acc_sum <= '0;
+      acc_carry <= '0;
       sticky <= 1'b0;
     end else begin
-      acc <= total;
-      sticky <= sticky | (|acc[3:0]);
+      acc_sum <= loop_sum;
+      acc_carry <= loop_carry | ACC_WIDTH'(low_nibble[4]);
+      sticky <= sticky | (|low_nibble[3:0]);
     end
   end
 
-  // SATURATION
-  always_comb begin
-    if (acc[WIDTH-1:31] == '0 || acc[WIDTH-1:31] == '1)
-      result = acc[31:0];
-    else
-      result = {acc[WIDTH-1], {31{~acc[WIDTH-1]}}};
+  // ROUNDING
+  // In phase 6 the low nibble holds product bits 15 to 12, and product bit 16 is bit 4 of the
+  // accumulated value. The sticky flag holds the bits already shifted out.
+  logic round_up;
+
+  always_ff @(posedge clk) begin
+    round_up <= low_nibble[3] & ((acc_sum[4] ^ acc_carry[4] ^ low_nibble[4]) | (|low_nibble[2:0]) | sticky);
   end
 
-  assign result_valid = phase[7];
+  // FINAL ADD
+  // The result fits in 34 bits. They are added in blocks of 12, 11 and 11 bits like the difference.
+  logic [12:0] total_low;
+  logic [11:0] total_mid [2];
+  logic [10:0] total_high [2];
+  logic [11:0] total_mid_taken;
+  logic [33:0] total;
+
+  always_ff @(posedge clk) begin
+    total_low <= {1'b0, acc_sum[11:0]} + {1'b0, acc_carry[11:0]} + 13'(round_up);
+    for (int c = 0; c < 2; c++) begin
+      total_mid[c] <= {1'b0, acc_sum[22:12]} + {1'b0, acc_carry[22:12]} + 12'(c);
+      total_high[c] <= acc_sum[33:23] + acc_carry[33:23] + 11'(c);
+    end
+  end
+
+  assign total_mid_taken = total_mid[total_low[12]];
+  assign total = {total_high[total_mid_taken[11]], total_mid_taken[10:0], total_low[11:0]};
+
+  // SATURATION
+  always_comb begin
+    if (total[33:31] == 3'b000 || total[33:31] == 3'b111)
+      result = total[31:0];
+    else
+      result = {total[33], {31{~total[33]}}};
+  end
+
+  assign result_valid = phase[8];
 
 endmodule

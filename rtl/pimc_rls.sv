@@ -147,16 +147,17 @@ module pimc_rls
       return value[15:0];
   endfunction
 
-  // Negation that saturates -2**31. Bit k flips when any lower bit is set, found by a log-depth prefix OR.
-  function automatic logic [31:0] negate32(input logic [31:0] value);
-    logic [31:0] any_below;
-    any_below = value;
-    for (int d = 1; d < 32; d = d * 2)
-      any_below = any_below | (any_below << d);
-    if (value == 32'h8000_0000)
-      return 32'h7fff_ffff;
-    else
-      return value ^ (any_below << 1);
+  // Negation by bytes. Bit k flips when any lower bit is set, which for a whole byte is given by below[b].
+  function automatic logic [31:0] negate_bytes(input logic [31:0] value, input logic [3:0] below);
+    logic [31:0] result;
+    logic [7:0]  any_below;
+    for (int b = 0; b < 4; b++) begin
+      any_below = value[8*b +: 8];
+      for (int d = 1; d < 8; d = d * 2)
+        any_below = any_below | (any_below << d);
+      result[8*b +: 8] = value[8*b +: 8] ^ (below[b] ? 8'hff : any_below << 1);
+    end
+    return result;
   endfunction
 
   // MULTIPLIER WINDOWS
@@ -537,6 +538,8 @@ module pimc_rls
   logic [5:0]  norm_shift;
   logic [23:0] recip_m;
   logic [23:0] recip_y;
+  logic [26:0] recip_t;
+  logic        recip_t_ready;
   logic [26:0] recip_u;
   logic [5:0]  gain_shift;
   logic [15:0] e_re;
@@ -756,9 +759,18 @@ module pimc_rls
   logic [53:0] round_re;
   logic [53:0] round_im;
   logic [3:0]  round_tag;
+  logic        round_next_valid;
+  logic [3:0]  round_next_tag;
   logic        round_busy;
 
-  assign norm_inject = (phase == PH_SCALE);
+  // High in PH_SCALE, which always follows PH_NORM. It is registered to keep the phase decode out of the shifter.
+  always_ff @(posedge gclk) begin
+    if (rst || abort)
+      norm_inject <= 1'b0;
+    else
+      norm_inject <= (phase == PH_NORM);
+  end
+
   assign round_in_valid = lane_valid | norm_inject;
   assign round_in_re = norm_inject ? 65'(g_reg) : lane_re;
   assign round_in_tag = norm_inject ? TAG_NORM : lane_tag;
@@ -791,6 +803,8 @@ module pimc_rls
     .out_re   (round_re),
     .out_im   (round_im),
     .out_tag  (round_tag),
+    .next_valid(round_next_valid),
+    .next_tag (round_next_tag),
     .busy     (round_busy)
   );
 
@@ -817,7 +831,7 @@ module pimc_rls
   assign result_p = round_valid & (round_tag == TAG_P);
 
   assign g_ready = result_g;
-  assign recip_event = result_norm | result_t | result_y;
+  assign recip_event = result_norm | recip_t_ready | result_y;
 
   // error
   logic        e_stage_valid;
@@ -894,6 +908,7 @@ module pimc_rls
   // gain_shift is 23 + E with E = n - 35, where n is the leading one of g after the mantissa rounding.
   logic m_clk;
   logic y_clk;
+  logic t_clk;
   logic u_clk;
 
   pimc_clock_gate u_m_gate (
@@ -910,9 +925,16 @@ module pimc_rls
     .gclk       (y_clk)
   );
 
-  pimc_clock_gate u_u_gate (
+  pimc_clock_gate u_t_gate (
     .clk        (gclk),
     .enable     (result_t),
+    .test_enable(scan_en),
+    .gclk       (t_clk)
+  );
+
+  pimc_clock_gate u_u_gate (
+    .clk        (gclk),
+    .enable     (recip_t_ready),
     .test_enable(scan_en),
     .gclk       (u_clk)
   );
@@ -934,8 +956,21 @@ module pimc_rls
       recip_y <= round_re[23:0];
   end
 
+  // t is registered before 2**24 - t is formed, so the wide subtraction does not follow the rounding. The
+  // Newton step waits the extra cycle on recip_t_ready.
+  always_ff @(posedge gclk) begin
+    if (rst || abort)
+      recip_t_ready <= 1'b0;
+    else
+      recip_t_ready <= result_t;
+  end
+
+  always_ff @(posedge t_clk) begin
+    recip_t <= round_re[26:0];
+  end
+
   always_ff @(posedge u_clk) begin
-    recip_u <= 27'(25'h100_0000) - round_re[26:0];
+    recip_u <= 27'(25'h100_0000) - recip_t;
   end
 
 
@@ -960,7 +995,7 @@ module pimc_rls
 
   assign w_result_head = w_read_count[0] ? w_odd[0] : w_even[0];
 
-  pimc_rls_addsel #(.WIDTH(48), .SEGMENTS(2)) u_wsum_re (
+  pimc_rls_addsel #(.WIDTH(48), .SEGMENTS(4)) u_wsum_re (
     .clk     (gclk),
     .scan_en (scan_en),
     .load    (result_w),
@@ -970,7 +1005,7 @@ module pimc_rls
     .sum     (w_sum_re)
   );
 
-  pimc_rls_addsel #(.WIDTH(48), .SEGMENTS(2)) u_wsum_im (
+  pimc_rls_addsel #(.WIDTH(48), .SEGMENTS(4)) u_wsum_im (
     .clk     (gclk),
     .scan_en (scan_en),
     .load    (result_w),
@@ -1052,7 +1087,7 @@ module pimc_rls
   logic [1:0]       pb_shift;
   logic [1:0]       pb_fill;
   logic [1:0][63:0] pb_tail;
-  logic [1:0][1:0]  pb_read_pos;
+  logic [1:0][2:0]  pb_read_pos;
   logic [1:0][63:0] pb_read_word;
   logic [1:0][63:0] pb_head;
 
@@ -1075,14 +1110,37 @@ module pimc_rls
   logic [4:0]  pp_out_group;
   logic [1:0]  pp_pending0;
   logic [1:0]  pp_pending1;
+  logic [1:0]  pp_pending0_next;
+  logic [1:0]  pp_pending1_next;
+  logic        pp_in_half_next;
+  logic        pp_entry_load;
   logic [63:0] pp_entry;
   logic        pp_out_valid;
   logic [63:0] pp_out_entry;
   logic        pp_busy;
 
-  assign pb_read_pos[0] = pp_pending0;
-  assign pb_read_pos[1] = pp_pending1;
-  assign pp_entry = pb_read_word[pp_in_group[0]];
+  assign pp_pending0_next = (phase != PH_P) ? 2'd0 : pp_pending0 + {1'b0, result_p & ~pp_in_group[0]} - {1'b0, pp_out_valid & ~pp_out_group[0]};
+  assign pp_pending1_next = (phase != PH_P) ? 2'd0 : pp_pending1 + {1'b0, result_p & pp_in_group[0]} - {1'b0, pp_out_valid & pp_out_group[0]};
+  assign pp_in_half_next = (phase == PH_P) & (pp_in_group[0] ^ (result_p & (pp_in_count == 3'd7)));
+
+  // The entry is picked a cycle ahead from the rings as they will stand, so the wide select is kept out of
+  // the subtraction. A ring that shifts now holds next cycle's word one place further on.
+  assign pb_read_pos[0] = {1'b0, pp_pending0_next} + 3'(pb_shift[0]);
+  assign pb_read_pos[1] = {1'b0, pp_pending1_next} + 3'(pb_shift[1]);
+  assign pp_entry_load = round_next_valid & (round_next_tag == TAG_P);
+
+  logic pp_entry_clk;
+
+  pimc_clock_gate u_pp_entry_gate (
+    .clk        (gclk),
+    .enable     (pp_entry_load),
+    .test_enable(scan_en),
+    .gclk       (pp_entry_clk)
+  );
+
+  always_ff @(posedge pp_entry_clk) begin
+    pp_entry <= pb_read_word[pp_in_half_next];
+  end
 
   pimc_rls_ppost u_ppost (
     .clk       (gclk),
@@ -1119,8 +1177,8 @@ module pimc_rls
         if (pp_out_count == 3'd7)
           pp_out_group <= pp_out_group + 5'd1;
       end
-      pp_pending0 <= pp_pending0 + {1'b0, result_p & ~pp_in_group[0]} - {1'b0, pp_out_valid & ~pp_out_group[0]};
-      pp_pending1 <= pp_pending1 + {1'b0, result_p & pp_in_group[0]} - {1'b0, pp_out_valid & pp_out_group[0]};
+      pp_pending0 <= pp_pending0_next;
+      pp_pending1 <= pp_pending1_next;
     end
   end
 
@@ -1159,9 +1217,21 @@ module pimc_rls
   assign wr_diag = (wr_i == wr_j);
   assign wr_head = pb_head[pu_wg[0]];
 
+  // The mirrored write always follows the write of its entry, with the head unmoved, so the wide terms of
+  // the negation (lower bytes nonzero, Q at -2**31, which saturates) are registered in that first cycle.
+  logic [3:1] neg_below;
+  logic       neg_limit;
+
+  always_ff @(posedge gclk) begin
+    if (pu_state == PU_WRITE && !wr_conj) begin
+      neg_below <= {|wr_head[23:0], |wr_head[15:0], |wr_head[7:0]};
+      neg_limit <= (wr_head[31:0] == 32'h8000_0000);
+    end
+  end
+
   always_comb begin
     if (wr_conj)
-      write_word = {wr_head[63:32], negate32(wr_head[31:0])};
+      write_word = {wr_head[63:32], neg_limit ? 32'h7fff_ffff : negate_bytes(wr_head[31:0], {neg_below, 1'b0})};
     else if (wr_diag)
       write_word = {wr_head[63:32], 32'd0};
     else

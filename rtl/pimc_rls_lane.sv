@@ -127,6 +127,71 @@ module pimc_rls_lane (
     .last_increment(last_qi)
   );
 
+  // PRODUCT TREES
+  // The eighteen product rows are reduced to a sum and a carry vector and registered, so the accumulate
+  // loop behind them adds only four rows.
+  logic [17:0][WIDTH-1:0] tree_re;
+  logic [17:0][WIDTH-1:0] tree_im;
+  logic [WIDTH-1:0]       bias_row;
+  logic [WIDTH-1:0]       tree_re_sum;
+  logic [WIDTH-1:0]       tree_re_carry;
+  logic [WIDTH-1:0]       tree_im_sum;
+  logic [WIDTH-1:0]       tree_im_carry;
+
+  assign bias_row = op_bias ? WIDTH'(bias_value) : '0;
+  assign tree_re = {bias_row | (WIDTH'(last_qq) << 14), SIGN_ROW | (WIDTH'(last_ii) << 14), rows_qq, rows_ii};
+  assign tree_im = {WIDTH'(last_qi) << 14, SIGN_ROW | (WIDTH'(last_iq) << 14), rows_qi, rows_iq};
+
+  pimc_rls_csa #(.ROWS(18), .WIDTH(WIDTH)) u_tree_re (
+    .rows (tree_re),
+    .sum  (tree_re_sum),
+    .carry(tree_re_carry)
+  );
+
+  pimc_rls_csa #(.ROWS(18), .WIDTH(WIDTH)) u_tree_im (
+    .rows (tree_im),
+    .sum  (tree_im_sum),
+    .carry(tree_im_carry)
+  );
+
+  // PRODUCT REGISTERS
+  logic             prod_valid;
+  logic [WIDTH-1:0] prod_re_sum;
+  logic [WIDTH-1:0] prod_re_carry;
+  logic [WIDTH-1:0] prod_im_sum;
+  logic [WIDTH-1:0] prod_im_carry;
+  logic             prod_first;
+  logic             prod_shift;
+  logic             prod_last;
+  logic [3:0]       prod_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      prod_valid <= 1'b0;
+    else
+      prod_valid <= op_valid;
+  end
+
+  logic prod_clk;
+
+  pimc_clock_gate u_prod_gate (
+    .clk        (clk),
+    .enable     (op_valid),
+    .test_enable(scan_en),
+    .gclk       (prod_clk)
+  );
+
+  always_ff @(posedge prod_clk) begin
+    prod_re_sum <= tree_re_sum;
+    prod_re_carry <= tree_re_carry;
+    prod_im_sum <= tree_im_sum;
+    prod_im_carry <= tree_im_carry;
+    prod_first <= op_first;
+    prod_shift <= op_shift;
+    prod_last <= op_last;
+    prod_tag <= op_tag;
+  end
+
   // ACCUMULATOR BASE
   logic [WIDTH-1:0] acc_re_sum;
   logic [WIDTH-1:0] acc_re_carry;
@@ -138,12 +203,12 @@ module pimc_rls_lane (
   logic [WIDTH-1:0] base_im_carry;
 
   always_comb begin
-    if (op_first) begin
+    if (prod_first) begin
       base_re_sum = '0;
       base_re_carry = '0;
       base_im_sum = '0;
       base_im_carry = '0;
-    end else if (op_shift) begin
+    end else if (prod_shift) begin
       base_re_sum = acc_re_sum << 16;
       base_re_carry = acc_re_carry << 16;
       base_im_sum = acc_im_sum << 16;
@@ -156,28 +221,20 @@ module pimc_rls_lane (
     end
   end
 
-  // PRODUCT AND ACCUMULATE TREES
-  // The accumulator rows come last, so the tree takes them in only at its final levels and the loop stays short.
-  logic [19:0][WIDTH-1:0] tree_re;
-  logic [19:0][WIDTH-1:0] tree_im;
-  logic [WIDTH-1:0]       bias_row;
-  logic [WIDTH-1:0]       next_re_sum;
-  logic [WIDTH-1:0]       next_re_carry;
-  logic [WIDTH-1:0]       next_im_sum;
-  logic [WIDTH-1:0]       next_im_carry;
+  // ACCUMULATE
+  logic [WIDTH-1:0] next_re_sum;
+  logic [WIDTH-1:0] next_re_carry;
+  logic [WIDTH-1:0] next_im_sum;
+  logic [WIDTH-1:0] next_im_carry;
 
-  assign bias_row = op_bias ? WIDTH'(bias_value) : '0;
-  assign tree_re = {base_re_carry, base_re_sum, bias_row | (WIDTH'(last_qq) << 14), SIGN_ROW | (WIDTH'(last_ii) << 14), rows_qq, rows_ii};
-  assign tree_im = {base_im_carry, base_im_sum, WIDTH'(last_qi) << 14, SIGN_ROW | (WIDTH'(last_iq) << 14), rows_qi, rows_iq};
-
-  pimc_rls_csa #(.ROWS(20), .WIDTH(WIDTH)) u_tree_re (
-    .rows (tree_re),
+  pimc_rls_csa #(.ROWS(4), .WIDTH(WIDTH)) u_acc_re (
+    .rows ({base_re_carry, base_re_sum, prod_re_carry, prod_re_sum}),
     .sum  (next_re_sum),
     .carry(next_re_carry)
   );
 
-  pimc_rls_csa #(.ROWS(20), .WIDTH(WIDTH)) u_tree_im (
-    .rows (tree_im),
+  pimc_rls_csa #(.ROWS(4), .WIDTH(WIDTH)) u_acc_im (
+    .rows ({base_im_carry, base_im_sum, prod_im_carry, prod_im_sum}),
     .sum  (next_im_sum),
     .carry(next_im_carry)
   );
@@ -190,14 +247,14 @@ module pimc_rls_lane (
     if (rst || flush)
       acc_done <= 1'b0;
     else
-      acc_done <= op_valid & op_last;
+      acc_done <= prod_valid & prod_last;
   end
 
   logic acc_clk;
 
   pimc_clock_gate u_acc_gate (
     .clk        (clk),
-    .enable     (op_valid),
+    .enable     (prod_valid),
     .test_enable(scan_en),
     .gclk       (acc_clk)
   );
@@ -207,7 +264,7 @@ module pimc_rls_lane (
     acc_re_carry <= next_re_carry;
     acc_im_sum <= next_im_sum;
     acc_im_carry <= next_im_carry;
-    acc_tag <= op_tag;
+    acc_tag <= prod_tag;
   end
 
   // RESOLVE
@@ -216,7 +273,7 @@ module pimc_rls_lane (
   logic [WIDTH-1:0] resolve_re;
   logic [WIDTH-1:0] resolve_im;
 
-  pimc_rls_addsel #(.WIDTH(WIDTH), .SEGMENTS(3)) u_resolve_re (
+  pimc_rls_addsel #(.WIDTH(WIDTH), .SEGMENTS(5)) u_resolve_re (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (acc_done),
@@ -226,7 +283,7 @@ module pimc_rls_lane (
     .sum     (resolve_re)
   );
 
-  pimc_rls_addsel #(.WIDTH(WIDTH), .SEGMENTS(3)) u_resolve_im (
+  pimc_rls_addsel #(.WIDTH(WIDTH), .SEGMENTS(5)) u_resolve_im (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (acc_done),
@@ -267,6 +324,6 @@ module pimc_rls_lane (
     out_tag <= resolve_tag;
   end
 
-  assign busy = op_valid | acc_done | resolve_valid | out_valid;
+  assign busy = op_valid | prod_valid | acc_done | resolve_valid | out_valid;
 
 endmodule

@@ -4,7 +4,7 @@ module pimc_rls_pbuf (
   input  logic        scan_en,
   input  logic        shift,
   input  logic [63:0] tail_in,
-  input  logic [1:0]  read_pos,
+  input  logic [2:0]  read_pos,
   output logic [63:0] read_word,
   output logic [63:0] head
 );

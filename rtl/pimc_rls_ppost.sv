@@ -55,7 +55,7 @@ module pimc_rls_ppost (
     // SUBTRACT
     logic [VW-1:0] diff;
 
-    pimc_rls_addsel #(.WIDTH(VW), .SEGMENTS(2)) u_diff (
+    pimc_rls_addsel #(.WIDTH(VW), .SEGMENTS(4)) u_diff (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (in_valid),
@@ -124,7 +124,7 @@ module pimc_rls_ppost (
       series_inc <= inc_two;
     end
 
-    pimc_rls_addsel #(.WIDTH(SW), .SEGMENTS(2)) u_total (
+    pimc_rls_addsel #(.WIDTH(SW), .SEGMENTS(4)) u_total (
       .clk     (clk),
       .scan_en (scan_en),
       .load    (series_valid),

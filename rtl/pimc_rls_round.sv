@@ -13,6 +13,8 @@ module pimc_rls_round (
   output logic [53:0] out_re,
   output logic [53:0] out_im,
   output logic [3:0]  out_tag,
+  output logic        next_valid,     // a result leaves in the next cycle
+  output logic [3:0]  next_tag,
   output logic        busy
 );
 
@@ -118,6 +120,8 @@ module pimc_rls_round (
     out_tag <= mid_tag;
   end
 
+  assign next_valid = mid_valid;
+  assign next_tag = mid_tag;
   assign busy = mid_valid | out_valid;
 
 endmodule

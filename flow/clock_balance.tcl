@@ -1,0 +1,196 @@
+# The tree builder balances the gated branches against each other from its own delay estimates, and
+# on this block those leave whole branches up to 60 ps early or late while the registers within a branch
+# agree to a few ps. Port budgets and the skew limit at the port registers count from the mean arrival,
+# so every branch is moved to the mean here, by whole buffers, from the timer's own latencies.
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The net above a register that clocks its branch and nothing else: the first net upwards with a single
+# load, or the output of the nearest gate.
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {[llength [loads_of $net]] == 1 || $driver eq "" || [is_gate $driver]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no branch found above [[$iterm getInst] getName]"
+}
+
+# Whether a gate clocks further gates, through buffers.
+proc has_inner_gates {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_gate $inst]} {
+        return 1
+      }
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Buffers above a branch that clock nothing else, nearest first. The search goes on above a gate that
+# clocks only this branch.
+proc exclusive_buffers {branch} {
+  set found {}
+  set net $branch
+  while {[llength [loads_of $net]] == 1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    if {[is_gate $driver]} {
+      if {[has_inner_gates $driver]} break
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![is_buffer $driver]} break
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+# Register latencies in ps at one corner, as {clock {branch {latency ...}}}, with the same early and late
+# midpoints that the SDC's port budgets count from.
+proc branch_latencies {corner} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set branch [branch_of [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]]
+      set list [expr {[dict exists $found $clock $branch] ? [dict get $found $clock $branch] : {}}]
+      dict set found $clock $branch [lappend list [sta::time_sta_ui [dict get $corners $corner]]]
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Moves a branch by whole buffers: later by putting them in front of its loads, earlier by taking out
+# buffers that clock nothing else. Returns the number of buffers moved.
+proc shift_branch {branch steps} {
+  if {$steps > 0} {
+    set driver [driver_of $branch]
+    set near [expr {$driver ne "" ? $driver : [[lindex [loads_of $branch] 0] getInst]}]
+    lassign [$near getLocation] x y
+    for {set step 0} {$step < $steps} {incr step} {
+      set loads [lmap iterm [loads_of $branch] { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+      set net [expr {[llength $loads] > 1 ? [list -net [sta::find_net [$branch getName]]] : {}}]
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER)_ASAP7_75t_$::env(VT_BASE) {*}$net \
+        -load_pins $loads -location [list [um $x] [um $y]] -buffer_name clkdelay
+    }
+    return $steps
+  }
+  set buffers [lrange [exclusive_buffers $branch] 0 [expr {-$steps - 1}]]
+  if {[llength $buffers]} {
+    remove_buffers {*}[lmap buffer $buffers { sta::find_instance [$buffer getName] }]
+  }
+  return [expr {-[llength $buffers]}]
+}
+
+# One round for every clock at the slow corner: each branch further than the tolerance from its clock's
+# mean moves by the buffers that cover the difference. Returns the number of buffers moved.
+proc balance_branches {} {
+  set moved 0
+  dict for {clock branches} [branch_latencies $::env(CTS_BALANCE_CORNER)] {
+    set all [concat {*}[dict values $branches]]
+    set target [mean $all]
+    dict for {branch latencies} $branches {
+      set offset [expr {[mean $latencies] - $target}]
+      if {abs($offset) <= $::env(CTS_BALANCE_TOLERANCE)} continue
+      set steps [expr {-round($offset / $::env(CTS_DELAY_STEP))}]
+      if {$steps == 0} continue
+      incr moved [expr {abs([shift_branch $branch $steps])}]
+    }
+  }
+  return $moved
+}
+
+# Registers that a port launches or captures, as clock pins. The scan enable reaches every flop and is
+# left out, and so are the clocks and the clock gates.
+proc port_registers {} {
+  set inputs [lmap port [all_inputs] {
+    expr {[get_full_name $port] in [concat scan_en $::env(PLACE_CLOCK_PORTS)] ? [continue] : $port}
+  }]
+  set cells {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells [[$path_end pin] instance]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend cells [[[[$path_end path] start_path] pin] instance]
+  }
+  set pins {}
+  foreach cell [lsort -unique $cells] {
+    if {$cell eq "NULL" || [string match ICG* [get_name [$cell cell]]]} continue
+    lappend pins {*}[get_pins -quiet [get_full_name $cell]/CLK]
+  }
+  return $pins
+}
+
+# Latencies and spread for each clock, and the registers that ports launch or capture against the mean.
+proc report_clock_balance {file corners} {
+  foreach corner $corners {
+    dict for {clock branches} [branch_latencies $corner] {
+      set all [lsort -real [concat {*}[dict values $branches]]]
+      set target [mean $all]
+      set worst 0.0
+      dict for {branch latencies} $branches {
+        set worst [expr {max($worst, abs([mean $latencies] - $target))}]
+      }
+      puts $file [format "%s %s: %d registers in %d branches, latency %.1f to %.1f ps, mean %.1f ps, worst branch %.1f ps off" \
+        $clock $corner [llength $all] [dict size $branches] [lindex $all 0] [lindex $all end] $target $worst]
+    }
+  }
+
+  set pins [port_registers]
+  foreach corner $corners {
+    set means {}
+    foreach clock [all_clocks] {
+      dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $corner]
+    }
+    set offsets {}
+    foreach pin $pins {
+      dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        set offset [expr {[sta::time_sta_ui [dict get $times $corner]] - [dict get $means $clock]}]
+        lappend offsets [list $offset [get_full_name $pin]]
+      }
+    }
+    set offsets [lsort -real -index 0 $offsets]
+    puts $file [format "port registers %s: %d, from %.1f ps (%s) to %.1f ps (%s) off the mean" $corner [llength $offsets] \
+      {*}[lindex $offsets 0] {*}[lindex $offsets end]]
+  }
+}

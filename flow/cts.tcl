@@ -1,0 +1,95 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/clock_balance.tcl
+source flow/figures.tcl
+
+read_db $build/5_place.odb
+read_libraries $::env(CTS_CORNERS)
+set_parasitics
+read_constraints constraints/fjord_pimc_flow.sdc
+set block [ord::get_db_block]
+set report [open $reports/cts.txt w]
+set started [clock seconds]
+proc elapsed {step} {
+  puts "CTS $step done at [expr {[clock seconds] - $::started}] s"
+  puts $::report "$step done at [expr {[clock seconds] - $::started}] s"
+}
+
+# CLOCK TREES
+# The unit gates stay where placement put them, and each gated branch gets a tree of its own. The tree is
+# built from base-flavour buffers only, which the electrical repair inside the builder must not leave.
+set flavour _ASAP7_75t_$::env(VT_BASE)
+set buffers [lmap cell $::env(CTS_BUFFERS) { string cat $cell $flavour }]
+set other_buffers [get_lib_cells -quiet [lmap vt [list $::env(VT_FAST) $::env(VT_LOW_LEAK)] { string cat BUF*_ASAP7_75t_ $vt }]]
+set_dont_use $other_buffers
+repair_clock_inverters
+clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets -dont_use_dummy_load
+unset_dont_use $other_buffers
+elapsed {clock tree}
+
+# SRAM CLOCKS
+# Each macro's clock pin is the single load of its own gate, which the tree builder takes as a sink of
+# the unit's tree, so the macros already hang on the register level and need no tree of their own. The
+# pin's 25 fF is too much for the smallest gate, whose slew would pass 300 ps at SS.
+foreach inst [dict values [find_macros]] {
+  set gate [driver_of [[$inst findITerm clk] getNet]]
+  if {$gate eq "" || ![is_gate $gate]} {
+    error "the clock of [$inst getName] has no gate of its own"
+  }
+  replace_cell [sta::find_instance [$gate getName]] $::env(CTS_MACRO_GATE)$flavour
+}
+
+# BRANCH BALANCE
+# Clock nets carry wire parasitics only while the clocks are propagated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_balance $report $::env(CTS_CORNERS)
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  set moved [balance_branches]
+  puts $report "balance round $round: $moved buffers"
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+elapsed {branch balance}
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again once
+# the tree exists.
+set ::clock_tree_built 1
+read_constraints constraints/fjord_pimc_flow.sdc
+report_clock_balance $report $::env(CTS_CORNERS)
+tee -file $reports/cts_clocks.txt {report_clock_skew -setup}
+tee -file $reports/cts_clocks.txt -append {report_clock_skew -hold}
+tee -file $reports/cts_clocks.txt -append {report_clock_latency}
+report_figures $report "before repair"
+
+# TIMING REPAIR
+set before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_PERCENT) -verbose
+set after_setup [llength [$block getInsts]]
+elapsed {setup repair}
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
+set after_hold [llength [$block getInsts]]
+puts $report "setup repair added [expr {$after_setup - $before}] cells, hold repair [expr {$after_hold - $after_setup}]"
+elapsed {hold repair}
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+elapsed {legalization}
+
+# REPORT
+report_clock_balance $report $::env(CTS_CORNERS)
+report_figures $report "after repair"
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 >> $reports/cts_paths.txt
+report_cell_usage -file $reports/cts_cells.txt
+close $report
+write_db $build/6_cts.odb
