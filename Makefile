@@ -78,7 +78,7 @@ place-timing:
 
 place-congestion: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/report_congestion.tcl > $(LOGS)/5_place_congestion.log 2>&1 || { tail -20 $(LOGS)/5_place_congestion.log; exit 1; }
-	@grep -A14 "Final congestion report" $(REPORTS)/place_congestion.txt
+	@grep -A13 "Final congestion report" $(LOGS)/5_place_congestion.log | tee $(REPORTS)/place_congestion.txt
 
 # CHECKS
 CHECK_DB ?= $(BUILD)/5_place.odb

@@ -1,12 +1,15 @@
 source flow/common.tcl
+source flow/checks.tcl
 source flow/clock_balance.tcl
 source flow/figures.tcl
 
 read_db $build/6_cts.odb
 read_libraries $::env(CTS_CORNERS)
 set_parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/fjord_pimc_flow.sdc
+read_constraints constraints/fjord_pimc_flow.sdc
 set block [ord::get_db_block]
 set report [open $reports/route.txt w]
 set started [clock seconds]
@@ -22,7 +25,7 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJ
 pin_access
 tee -variable log {global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose}
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*$} $log -> overflow]} {
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
   error "no overflow total in the global router's report"
 }
 puts $report "global route overflow $overflow"
@@ -41,9 +44,19 @@ elapsed {timing}
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -top_routing_layer $::env(ROUTE_TOP_LAYER) -verbose 1
-set violations [llength [regexp -all -inline -line {^violation type:} [read [open $reports/route_drc.rpt]]]]
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set file [open $reports/route_drc.rpt]
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+}
 puts $report "detailed route violations $violations"
 elapsed {detailed route}
+if {$violations} {
+  close $report
+  write_db $build/7_route_drc.odb
+  error "$violations violations after detailed route, see $reports/route_drc.rpt"
+}
 write_db $build/7_route.odb
 
 # PARASITICS
@@ -57,6 +70,3 @@ report_clock_balance $report $::env(CTS_CORNERS)
 report_figures $report "detailed route, extracted"
 elapsed {extraction}
 close $report
-if {$violations} {
-  error "$violations violations after detailed route, see $reports/route_drc.rpt"
-}

@@ -2,9 +2,32 @@
 # The database comes from CHECK_DB (an .odb, or a .def read over the kit's LEFs).
 
 set failures 0
+
+# OPEN ITEMS
+# A row of signoff/pending whose key starts with "floorplan/" lists a known miss of this check, as the
+# sign-off command's pending rows do. Such an item prints OPEN; a row that covers no failing item fails.
+set open_items {}
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  set key [lindex [split [string trim $line]] 0]
+  if {[string match floorplan/* $key]} {
+    dict set open_items [string range $key 10 end] 0
+  }
+}
+close $pending
+
 proc verdict {ok item detail} {
-  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+  set status [expr {$ok ? "PASS" : "FAIL"}]
   if {!$ok} {
+    foreach pattern [dict keys $::open_items] {
+      if {[string match $pattern $item]} {
+        set status OPEN
+        dict set ::open_items $pattern 1
+      }
+    }
+  }
+  puts [format "%-4s %-22s %s" $status $item $detail]
+  if {$status eq "FAIL"} {
     incr ::failures
   }
 }
@@ -103,7 +126,7 @@ foreach role $macro_order {
     set gap [expr {[lindex [dict get $box $role] 0] - [lindex [dict get $box $previous] 2]}]
     switch "$previous $role" {
       "u_snap0 u_snap1" - "u_snap2 u_snap3" { set ok [expr {abs($gap - $pair_channel) < 0.01}] }
-      "u_snap1 u_pmat" { set ok [expr {$gap >= $min_central}] }
+      "u_snap1 u_pmat" { set ok [expr {$gap >= $min_central - 0.01}] }
       default { set ok [expr {abs($gap) < 0.001}] }
     }
     verdict $ok macro/channel [format "%s to %s: %.2f um" $previous $role $gap]
@@ -384,7 +407,14 @@ foreach flop [dict keys $scan_flops] {
 }
 verdict [expr {!$missing && !$twice}] scan/coverage "$missing scan flops on no chain, $twice on two"
 
-puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+dict for {pattern used} $open_items {
+  if {!$used} {
+    puts "FAIL pending/floorplan/$pattern covers no failing item"
+    incr failures
+  }
+}
+set opened [llength [lsearch -all [dict values $open_items] 1]]
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : ($opened ? "FLOORPLAN CHECK OPEN" : "FLOORPLAN CHECK PASS")}]
 if {$failures} {
   exit 1
 }

@@ -1,0 +1,112 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/clock_balance.tcl
+source flow/figures.tcl
+
+read_db $build/7_route.odb
+read_libraries $::env(CTS_CORNERS)
+set_parasitics
+set_propagated_clock [all_clocks]
+foreach corner $::env(CTS_CORNERS) {
+  read_spef -corner $corner $build/7_route.spef
+}
+set ::clock_tree_built 1
+read_constraints constraints/fjord_pimc_flow.sdc
+set block [ord::get_db_block]
+set report [open $reports/eco.txt w]
+set started [clock seconds]
+proc elapsed {step} {
+  puts "ECO $step done at [expr {[clock seconds] - $::started}] s"
+  puts $::report "$step done at [expr {[clock seconds] - $::started}] s"
+}
+report_clock_balance $report $::env(CTS_CORNERS)
+report_figures $report "routed, extracted"
+
+# REPAIR
+# Cells, masters, places and nets before the edits, so that only what changed is placed and routed again.
+set before {}
+foreach inst [$block getInsts] {
+  set nets [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} ? [continue] : [[$iterm getNet] getName]}
+  }]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+elapsed {repair}
+
+# Unchanged cells are locked while the new and resized ones are legalized.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+set removed [lmap name [dict keys $before] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]
+puts $report "repair changed [dict size $changed] cells and removed [llength $removed]"
+
+if {[dict size $changed] || [llength $removed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Every net of a new, resized or moved cell, and of a removed one, loses its wires and is routed again.
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          dict set nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  foreach name $removed {
+    foreach net [lindex [dict get $before $name] 2] {
+      dict set nets $net 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $report "[dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route -output_drc $reports/eco_drc.rpt -top_routing_layer $::env(ROUTE_TOP_LAYER) -verbose 1
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set file [open $reports/eco_drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+    close $file
+  }
+  puts $report "detailed route violations $violations"
+  elapsed {routing}
+  if {$violations} {
+    close $report
+    write_db $build/8_eco_drc.odb
+    error "$violations violations after the ECO route, see $reports/eco_drc.rpt"
+  }
+} else {
+  global_route -end_incremental
+}
+
+global_connect
+check_supplies
+write_db $build/8_eco.odb
+close $report
