@@ -1,0 +1,91 @@
+FJORD-PIMC flow notes
+=====================
+
+The flow is our own Yosys and OpenROAD Tcl, one script a stage under
+``flow/``, with its settings by stage in ``flow/settings.mk``. Each stage
+writes a checkpoint in ``build/fjord_pimc/`` and is redone only when the hash
+of its inputs (files and settings) changes. The figures below are from the
+synthesis of the RTL at ``NUM_COEF`` = 16 (about 85,400 cells, 17,444 flops,
+12,400.7 um2 of standard cells).
+
+Outline
+-------
+
+- The core area is the synthesised cell area plus the macro area, over the
+  starting utilization of 54%. The macros take 6,681.3 um2
+  (4 x 16.72 x 84.0 + 16.72 x 42.0 + 16.72 x 21.6).
+- The core is a 1.5:1 rectangle, its height rounded to whole row pairs
+  (0.54 um) and its width to the 0.054 um site:
+  (12,400.7 + 6,681.3) / 0.54 = 35,337 um2, or 230.418 x 153.360 um.
+- The die adds 1.08 um on every side (232.578 x 155.520 um). With the die
+  equal to the core, the grid generator dropped the outer rails' vias
+  (PDN-0195).
+- The swap to scan flops adds 0.073 um2 a flop, 1,273 um2 or 3.6 points of
+  utilization, before any buffer.
+
+Macro row
+---------
+
+- West to east on the south edge: ``u_snap0`` (MY, pins east), a 14 um pair
+  channel, ``u_snap1`` (R0, pins west), the 45 um central channel, ``u_pmat``
+  with ``u_csnap`` on top (R0, pins west), ``u_snap2`` abutting ``u_pmat`` (MY,
+  pins east), a 14 um pair channel, ``u_snap3`` (R0, pins west). No macro pin
+  faces south.
+- The row is 5 x 16.72 + 2 x 14 + 45 = 156.6 um long. The rest of the width is
+  split into two end gaps of 36.88 um, where the basis unit and the output
+  stage can sit by their pins. Each gap is over the 14 um that a row of taps
+  needs beside a macro.
+- A pair channel holds about 290 um2 of pin registers and hold buffers in
+  814 um2 of rows (about 36%).
+
+Halos and keep-outs
+-------------------
+
+- A 2.16 um halo on every pin edge (45 M5 tracks for 266 pins at 0.316 um) and
+  0.54 um on the macros' tops. Rows are cut under the halos.
+- A 2.0 um soft placement blockage beyond each pin halo keeps logic out in
+  global placement and leaves about 800 um2 for the roughly 315 um2 of hold
+  buffers that the macro inputs need. Hard and partial blockages were tried
+  first. The detailed placer treated the partial ones as hard and ran out of
+  room in the pair channels (DPL-0036).
+
+Pins
+----
+
+West: ``ref_a``, ``ref_b``, ``ul``. East: ``cln`` and the scan ports. North: the
+event port, the clocks, the resets and the AHB port, with ``core_clk`` near
+the middle. West and east pins stand above the macro row on M4, north pins on
+M5, four tracks a pin, with the groups centred on the free part of each edge.
+
+Power grid
+----------
+
+- M1 and M2 rails at the 0.54 um row-pair pitch.
+- M5 straps of 0.12 um and M6 straps of 0.288 um, in VDD and VSS pairs, every
+  5.4 um. Over each macro a macro grid puts its own M5 pairs on the macro's M4
+  rails and connects them to the core's M6.
+- M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, are the block's
+  supply pins. V6 arrays use a cut pitch of 0.34 x 0.08 um, because the deck
+  wants 45 nm between V6 cuts.
+- The top's M8 straps run east-west at a 21.6 um pitch and cross every M7 pin
+  of their net. We place them (in block coordinates) at y = 5.4 + 21.6k for
+  VDD and 16.2 + 21.6k for VSS. ``flow/pdn.tcl`` writes every crossing as an
+  IR feed point. The integration notes state this.
+
+Scan
+----
+
+Every ``DFFHQN`` becomes ``SDFH`` of its drive and flavour under its own name.
+The chains are stitched after a quick initial placement, grouped by gated
+branch and ordered in a serpentine over 10.8 um bands. A synchronizer's first
+stage is always followed by its second, so no chain ends on a first stage.
+With 17,444 flops the eight core chains hold about 2,200 flops each, over the
+plan's 1,500. That is listed as a miss.
+
+Placement
+---------
+
+Target density 0.62, one site of padding, timing- and routability-driven
+global placement, ``repair_design`` with 20% slew and capacitance margins, then
+detailed placement. Clock wires are estimated on M5 (``set_wire_rc -clock
+-layer M5``), because the kit's estimate of 51 ohm/um is 2.7 times M5's.

@@ -1,0 +1,53 @@
+Runs
+====
+
+Each run that decided something, newest last. Timing is at SS with 5% derates
+and 30 ps setup uncertainty, ideal clocks until a clock tree is built. Area is
+the standard-cell area after the stage. Hold at placement is at SS with ideal
+clocks and says little. Overflow and DRC come with routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - ``r01_first_synthesis``
+     - ``e826e44``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 85,566
+     - 18,952 (with macros)
+   * - ``r02_first_placement``
+     - ``e826e44``
+     - placement
+     - -168.5
+     - -5,244.8
+     - 20.2
+     -
+     -
+     - 86,305
+     - 20,685
+   * - ``r03_placement``
+     - ``a40f539``
+     - placement
+     - R03_WNS
+     - R03_TNS
+     - R03_HOLD
+     -
+     -
+     - R03_CELLS
+     - R03_AREA
+
+``signoff.csv`` is not written yet: no whole sign-off run has been made.

@@ -10,12 +10,29 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-LAYOUT_PICTURE
+![Placed fjord_pimc, cells coloured by unit: RLS engine red, cache purple, bank olive, basis blue, regressor cyan, lanes green, output brown, registers orange, macros dark grey, unnamed logic light grey](runs/placement.png)
+
+The picture is a placement made from the RTL of commit `b90c8c2`; no routed layout exists yet.
 
 **The design is not signed off.** The table gives the state of each target and
 the run that measured it. Every miss stands in `signoff/pending`.
 
-TARGETS_TABLE
+| target | limit | measured | from | state |
+|---|---|---|---|---|
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`) | bench `workload`, `make ci` at `a40f539` | met on RTL |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_max_latency_cycles`) | bench, `a40f539` | met on RTL |
+| event to reseeded state | at most 280 cycles | 272 (`bench_max_reseed_cycles`) | bench, `a40f539` | met on RTL |
+| bit-exact against the model | every run | 11 of 11 runs pass | bench, `a40f539` | met on RTL |
+| coverage | 90% lines and branches | 98.8% lines, 97.5% branches | `signoff --only coverage`, `a40f539` | met |
+| mutants | 85% of 30, 70% of 20 in control | 83.3%, 85% | `signoff --only mutants`, `a40f539` | miss, pending |
+| setup at SS with OCV | no negative slack | placed, ideal clocks: see `runs/runs.rst` | `r02`, `r03` | open, no clock tree yet |
+| hold at SS and FF | no negative slack | not run | | open |
+| accumulate loops | close in one cycle at 1.0 GHz | carry-save, 4 gates; not among failing placed paths; separate report not yet written | `r02` | open |
+| SLVT share | at most 28% of cells | 1 of 86,305 cells at placement | `r02` (placement only) | open until routed |
+| static IR drop | 3% per rail (block aim 1.0%) | not run | | open |
+| idle to full-load power | at most 15% | not run | | open |
+| size | about 49,000 placed cells | 85,566 synthesised | `r01` | miss, pending |
+| routing, DRC, LVS, GDS | clean | not run | | open |
 
 ## Documents
 
