@@ -42,12 +42,12 @@ clocks and says little. Overflow and DRC come with routing.
    * - ``r03_placement``
      - ``a40f539``
      - placement
-     - R03_WNS
-     - R03_TNS
-     - R03_HOLD
+     - -12.9
+     - -65.6
+     - 19.6
      -
      -
-     - R03_CELLS
-     - R03_AREA
+     - 86,059
+     - 20,862
 
 ``signoff.csv`` is not written yet: no whole sign-off run has been made.

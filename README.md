@@ -25,10 +25,10 @@ the run that measured it. Every miss stands in `signoff/pending`.
 | bit-exact against the model | every run | 11 of 11 runs pass | bench, `a40f539` | met on RTL |
 | coverage | 90% lines and branches | 98.8% lines, 97.5% branches | `signoff --only coverage`, `a40f539` | met |
 | mutants | 85% of 30, 70% of 20 in control | 83.3%, 85% | `signoff --only mutants`, `a40f539` | miss, pending |
-| setup at SS with OCV | no negative slack | placed, ideal clocks: see `runs/runs.rst` | `r02`, `r03` | open, no clock tree yet |
+| setup at SS with OCV | no negative slack | -12.9 ps placed, ideal clocks (func); +702 ps (shift) | `r03`, `a40f539` | open, no clock tree yet |
 | hold at SS and FF | no negative slack | not run | | open |
-| accumulate loops | close in one cycle at 1.0 GHz | carry-save, 4 gates; not among failing placed paths; separate report not yet written | `r02` | open |
-| SLVT share | at most 28% of cells | 1 of 86,305 cells at placement | `r02` (placement only) | open until routed |
+| accumulate loops | close in one cycle at 1.0 GHz | +703.6 ps (lane 0), +707.0 ps (lane 1), placed | `r03`, `a40f539` | met at placement |
+| SLVT share | at most 28% of cells | 1 of 86,059 cells at placement | `r03` (placement only) | open until routed |
 | static IR drop | 3% per rail (block aim 1.0%) | not run | | open |
 | idle to full-load power | at most 15% | not run | | open |
 | size | about 49,000 placed cells | 85,566 synthesised | `r01` | miss, pending |
@@ -65,7 +65,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make views` | GDS, LEF, Liberty (SS, FF), netlist, SPEF and SDC for the top |
 | `make signoff` | every stage from a clean build, then the whole sign-off run |
 
-The test command is `make ci`. It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty build it took about 35 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
