@@ -82,8 +82,9 @@ First review
      - serious
      - A 45 um central channel, wrappers budgeted, and ``NUM_COEF`` set from
        the first synthesis.
-     - ``runs/``: first synthesis count by unit and placed density of the
-       central channel
+     - ``runs/r01_first_synthesis.rst`` (count by unit, 85,566 cells) and
+       ``runs/r03_placement.rst`` (58% placed utilization); the central
+       channel's own density is not reported yet
    * - 9
      - The IR aim left the top almost no share of the 3% budget.
      - serious
@@ -106,7 +107,8 @@ First review
      - The scan chains had about 10% margin under 1,500 flops.
      - minor
      - Chains are recounted at the first synthesis.
-     - ``runs/``: chain lengths from the scan stage
+     - ``runs/r02_first_placement.rst``: eight core chains of 2,168 flops
+       (2,242 in ``r03``), over 1,500, listed as a miss
 
 Second review
 -------------

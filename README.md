@@ -65,7 +65,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make views` | GDS, LEF, Liberty (SS, FF), netlist, SPEF and SDC for the top |
 | `make signoff` | every stage from a clean build, then the whole sign-off run |
 
-The test command is `make ci`; from an empty build it took about 35 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty build it took about 22 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
