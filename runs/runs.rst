@@ -49,5 +49,15 @@ clocks and says little. Overflow and DRC come with routing.
      -
      - 86,059
      - 20,862
+   * - ``r04_clock_tree_and_route_attempt``
+     - after ``a40f539`` (uncommitted back end)
+     - clock tree; detailed route failed
+     - -222 (SS)
+     - -275
+     - +12.5 (FF)
+     - 0
+     - routing stopped (DRT-0255)
+     - 95,777
+     - 15,038 (cells only)
 
 ``signoff.csv`` is not written yet: no whole sign-off run has been made.
