@@ -19,11 +19,24 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
 set row_pair 0.54
 set site 0.054
-set height [expr {$row_pair * round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $row_pair)}]
-set width [expr {$site * round($core_area / $height / $site)}]
+if {$::env(FLOORPLAN_CORE_WIDTH) ne "" && $::env(FLOORPLAN_CORE_HEIGHT) ne ""} {
+  # Since the RTL freeze the outline is fixed at the one that the frozen netlist gave (runs/rtl_freeze.rst),
+  # whose die area is a sign-off goal, and later netlists fill it at their own utilization.
+  set width $::env(FLOORPLAN_CORE_WIDTH)
+  set height $::env(FLOORPLAN_CORE_HEIGHT)
+  if {abs($height / $row_pair - round($height / $row_pair)) > 1e-6 || abs($width / $site - round($width / $site)) > 1e-6} {
+    error "fixed core $width x $height um is not a whole number of row pairs and sites"
+  }
+  if {($cell_area + $macro_area) / ($width * $height) > $::env(FLOORPLAN_MAX_UTILIZATION)} {
+    error "the netlist fills the fixed core to more than $::env(FLOORPLAN_MAX_UTILIZATION)"
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
+  set height [expr {$row_pair * round(sqrt($core_area / $::env(FLOORPLAN_ASPECT)) / $row_pair)}]
+  set width [expr {$site * round($core_area / $height / $site)}]
+}
 
 # The die adds a margin of whole rows and sites, so that the outer rails and their vias lie inside it.
 set margin $::env(FLOORPLAN_CORE_MARGIN)

@@ -24,6 +24,11 @@ SYNTH_LOAD_FF     = 3.9
 
 # FLOORPLAN
 FLOORPLAN_UTILIZATION  = 0.54
+# The core outline fixed at the RTL freeze (54% of the frozen netlist); empty values size it from the
+# utilization above. A netlist that fills it to more than the maximum stops the stage.
+FLOORPLAN_CORE_WIDTH   = 231.984
+FLOORPLAN_CORE_HEIGHT  = 154.440
+FLOORPLAN_MAX_UTILIZATION = 0.56
 FLOORPLAN_ASPECT       = 1.5
 FLOORPLAN_CORE_MARGIN  = 1.08
 FLOORPLAN_PAIR_CHANNEL = 14.0
@@ -89,9 +94,18 @@ CTS_HOLD_MARGIN       = 15
 CTS_TNS_PERCENT       = 100
 
 # ROUTE
-ROUTE_LAYER_ADJUSTMENT = 0.25
+# Capacity taken off each layer for global routing. Only M6 crosses the macro row horizontally and M5
+# and M7 vertically, and M7 carried 2.5% of its capacity in the second pass, so the upper layers keep
+# the most.
+ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 ROUTE_CONGESTION_ITERATIONS = 100
 ROUTE_MAX_OVERFLOW     = 0
+ROUTE_BALANCE_ROUNDS   = 2
+ROUTE_CLOCK_SLEW       = 50
+ROUTE_SLEW_MARGIN      = 10
+ROUTE_CAP_MARGIN       = 10
+ROUTE_SETUP_MARGIN     = 10
+ROUTE_HOLD_MARGIN      = 15
 
 # ECO
 ECO_CLOCK_SLEW   = 50
