@@ -3,9 +3,10 @@ export $(filter CTS_% ROUTE_% ECO_% FINISH_%,$(.VARIABLES))
 KLAYOUT = klayout
 VIEWS   = $(BUILD)/views
 
-.PHONY: cts route eco finish views gds lef lib netlist spef sdc layout-image
+.PHONY: cts groute route eco finish views gds lef lib netlist spef sdc layout-image
 
 cts:    $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_global.odb
 route:  $(BUILD)/7_route.odb
 eco:    $(BUILD)/8_eco.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
@@ -23,7 +24,10 @@ layout-image: $(REPORTS)/layout.png
 # STAGE INPUTS
 $(BUILD)/cts.inputs: $(BUILD)/5_place.odb FORCE
 	$(call stamp,PLACE CTS,$< flow/common.tcl flow/checks.tcl flow/clock_balance.tcl flow/stage.tcl flow/cts.tcl $(SDC))
-$(BUILD)/route.inputs: $(BUILD)/6_cts.odb FORCE
+$(BUILD)/groute.inputs: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,PLACE CTS ROUTE ECO,$< flow/common.tcl flow/checks.tcl flow/clock_balance.tcl flow/stage.tcl \
+	  flow/groute.tcl $(SDC))
+$(BUILD)/route.inputs: $(BUILD)/7_global.odb FORCE
 	$(call stamp,PLACE CTS ROUTE,$< flow/common.tcl flow/clock_balance.tcl flow/stage.tcl flow/route.tcl $(SDC))
 $(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
@@ -36,6 +40,10 @@ $(BUILD)/finish.inputs: $(BUILD)/8_eco.odb FORCE
 $(BUILD)/6_cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/6_cts.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/6_cts.log; exit 1; }
 	@cat $(REPORTS)/cts.txt
+
+$(BUILD)/7_global.odb: $(BUILD)/groute.inputs
+	$(OPENROAD) flow/groute.tcl > $(LOGS)/7_global.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_global.log; exit 1; }
+	@cat $(REPORTS)/groute.txt
 
 $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_route.log; exit 1; }

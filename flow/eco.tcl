@@ -119,10 +119,9 @@ if {[dict size $changed] || [llength $removed]} {
   }
   puts $report "detailed route violations $violations"
   elapsed {routing}
+  # As after detailed route, violations are reported and the run goes on to the sign-off.
   if {$violations} {
-    close $report
-    write_db $build/8_eco_drc.odb
-    error "$violations violations after the ECO route, see $reports/eco_drc.rpt"
+    puts "WARNING: $violations violations after the ECO route, see $reports/eco_drc.rpt"
   }
 } else {
   global_route -end_incremental

@@ -3,7 +3,7 @@ source flow/checks.tcl
 source flow/clock_balance.tcl
 source flow/stage.tcl
 
-read_db $build/6_cts.odb
+read_db $build/7_global.odb
 read_libraries $::env(CTS_CORNERS)
 set_parasitics
 set_propagated_clock [all_clocks]
@@ -18,29 +18,10 @@ proc elapsed {step} {
   puts $::report "$step done at [expr {[clock seconds] - $::started}] s"
 }
 
-# GLOBAL ROUTE
-# Signals use M2 to M7 and clocks M4 to M7, as in placement. The router is allowed to finish with overflow
-# so that the congestion report is written, and the stage stops on any overflow after it.
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
-pin_access
-tee -variable log [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
-  error "no overflow total in the global router's report"
+# The global routes come from the previous stage, stored in the database.
+if {![grt::have_routes]} {
+  error "$build/7_global.odb holds no global routes"
 }
-puts $report "global route overflow $overflow"
-elapsed {global route}
-if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
-  close $report
-  write_db $build/7_route_congested.odb
-  error "global route overflow $overflow, see $reports/congestion.rpt"
-}
-
-# TIMING AT GLOBAL ROUTE
-estimate_parasitics -global_routing
-report_clock_balance $report $::env(CTS_CORNERS)
-report_figures $report "global route"
-elapsed {timing}
 
 # DETAILED ROUTE
 # A net that the router cannot reach stops it with an error, and the database is kept for inspection.
@@ -57,10 +38,10 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts $report "detailed route violations $violations"
 elapsed {detailed route}
+# Violations are reported and the stage goes on, so that one run reaches the sign-off, whose routing check
+# fails on them; the stage's report and the violation file name them.
 if {$violations} {
-  close $report
-  write_db $build/7_route_drc.odb
-  error "$violations violations after detailed route, see $reports/route_drc.rpt"
+  puts "WARNING: $violations violations after detailed route, see $reports/route_drc.rpt"
 }
 write_db $build/7_route.odb
 

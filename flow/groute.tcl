@@ -1,0 +1,114 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/clock_balance.tcl
+source flow/stage.tcl
+
+read_db $build/6_cts.odb
+read_libraries $::env(CTS_CORNERS)
+set_parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+set report [open $reports/groute.txt w]
+set started [clock seconds]
+proc elapsed {step} {
+  puts "GROUTE $step done at [expr {[clock seconds] - $::started}] s"
+  puts $::report "$step done at [expr {[clock seconds] - $::started}] s"
+}
+
+# Global routing of every net. The router may finish with overflow so that the congestion report is
+# written; the stage stops on any overflow after it.
+proc route_globally {tag} {
+  tee -variable log [list global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+    -congestion_report_file $::reports/congestion_$tag.rpt -allow_congestion -verbose]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "no overflow total in the global router's report"
+  }
+  if {![regexp {Total wirelength: (\d+) um} $log -> length]} {
+    error "no wire length in the global router's report"
+  }
+  puts $::report "global route ($tag): overflow $overflow, wire length $length um"
+  if {$overflow > $::env(ROUTE_MAX_OVERFLOW)} {
+    close $::report
+    write_db $::build/7_global_congested.odb
+    error "global route overflow $overflow, see $::reports/congestion_$tag.rpt"
+  }
+}
+
+# Legalizes the cells that a list of names does not hold, with every other cell locked in place.
+proc legalize_new {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Routing clock wires and any detour count once the nets are routed globally: the second pass spread
+# its clock branches from 31 ps at the tree's estimate to 143 ps here, where nets that cross a macro
+# row ran up to three times their spanning length. The capacity of each layer is adjusted on its own,
+# with the upper layers, which alone cross the macros, left the most.
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+route_globally initial
+estimate_parasitics -global_routing
+report_clock_balance $report $::env(CTS_CORNERS)
+report_figures $report "global route"
+elapsed {global route}
+
+# CLOCK BALANCE ON GLOBAL ROUTES
+# Each round moves the branches by whole buffers on the delays of the routed clock wires, buffers clock
+# pins whose slew is over the limit, legalizes the new cells alone and routes every net again, since
+# the incremental router can not follow a removed buffer (GRT-0703).
+# The placement is legal already, and one detailed placement sets up the legalizer that insert_buffer
+# calls; without it the first insertion stops on a division by zero (Opendp::pointOffMacro).
+detailed_placement
+for {set round 0} {$round < $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
+  set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+  set moved [balance_branches]
+  set buffered [repair_clock_slew $::env(ROUTE_CLOCK_SLEW)]
+  puts $report "clock round $round: $moved branch buffers moved, $buffered slew buffers"
+  if {!$moved && !$buffered} break
+  legalize_new $names
+  route_globally clock$round
+  estimate_parasitics -global_routing
+  report_clock_balance $report $::env(CTS_CORNERS)
+  elapsed "clock round $round"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# The resizer follows its own edits in the global routes; the cells that legalization moves are routed
+# again incrementally.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
+estimate_parasitics -global_routing
+elapsed {design repair}
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+estimate_parasitics -global_routing
+elapsed {timing repair}
+
+check_placement -verbose
+global_connect
+check_supplies
+report_clock_balance $report $::env(CTS_CORNERS)
+report_figures $report "global route, repaired"
+report_checks -path_delay max -corner SS -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/groute_paths.txt
+report_checks -path_delay min -corner FF -group_path_count 5 -sort_by_slack -digits 1 >> $reports/groute_paths.txt
+close $report
+write_db $build/7_global.odb
