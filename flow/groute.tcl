@@ -66,25 +66,25 @@ report_clock_balance $report $::env(CTS_CORNERS)
 report_figures $report "global route"
 elapsed {global route}
 
-# CLOCK BALANCE ON GLOBAL ROUTES
-# Each round moves the branches by whole buffers on the delays of the routed clock wires, buffers clock
-# pins whose slew is over the limit, legalizes the new cells alone and routes every net again, since
-# the incremental router can not follow a removed buffer (GRT-0703).
+# CLOCK-PIN SLEW ON GLOBAL ROUTES
+# Clock pins whose slew is over the limit get a buffer beside them, and only the changed nets are routed
+# again. Branches are not moved here: on the r06 tree, moving them by whole buffers on the global routes
+# spread them further at every round (43.6 ps, then 72.2 and 69.6 with a full global route between
+# rounds; 68.0, then 82.8 and 87.9 with incremental ones), since a buffer in front of a long, detoured
+# clock wire adds far more than the step that the tree stage measured, and removing buffers after a
+# global route stopped the router (GlobalRouter::removeNet, r07).
+set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+global_route -start_incremental
 # The placement is legal already, and one detailed placement sets up the legalizer that insert_buffer
 # calls; without it the first insertion stops on a division by zero (Opendp::pointOffMacro).
 detailed_placement
-for {set round 0} {$round < $::env(ROUTE_BALANCE_ROUNDS)} {incr round} {
-  set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
-  set moved [balance_branches]
-  set buffered [repair_clock_slew $::env(ROUTE_CLOCK_SLEW)]
-  puts $report "clock round $round: $moved branch buffers moved, $buffered slew buffers"
-  if {!$moved && !$buffered} break
-  legalize_new $names
-  route_globally clock$round
-  estimate_parasitics -global_routing
-  report_clock_balance $report $::env(CTS_CORNERS)
-  elapsed "clock round $round"
-}
+set buffered [repair_clock_slew $::env(ROUTE_CLOCK_SLEW)]
+legalize_new $names
+global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
+estimate_parasitics -global_routing
+puts $report "clock-pin slew: $buffered buffers"
+report_clock_balance $report $::env(CTS_CORNERS)
+elapsed {clock-pin slew}
 
 # REPAIR ON GLOBAL ROUTES
 # The resizer follows its own edits in the global routes; the cells that legalization moves are routed
