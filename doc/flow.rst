@@ -22,6 +22,13 @@ Outline
   (PDN-0195).
 - The swap to scan flops adds 0.073 um2 a flop, 1,273 um2 or 3.6 points of
   utilization, before any buffer.
+- Since the RTL freeze the core is fixed at the outline that the frozen
+  netlist gave, 231.984 x 154.440 um in a 234.144 x 156.600 um die
+  (``FLOORPLAN_CORE_WIDTH`` and ``FLOORPLAN_CORE_HEIGHT``), whose die area is a
+  sign-off goal. The synthesis with ``-keepdc`` (``77af85d``) has 12,878.9 um2
+  of cells and fills it to 54.6%. Sized from 54% it gave a
+  235.062 x 157.680 um die (37,064 um2), over the goal. A netlist that fills
+  the fixed core over 56% stops the stage.
 
 Macro row
 ---------
@@ -89,6 +96,82 @@ Target density 0.62, one site of padding, timing- and routability-driven
 global placement, ``repair_design`` with 20% slew and capacitance margins, then
 detailed placement. Clock wires are estimated on M5 (``set_wire_rc -clock
 -layer M5``), because the kit's estimate of 51 ohm/um is 2.7 times M5's.
+
+Clock tree
+----------
+
+Each unit's clock gate stays where placement put it, and each gated branch
+gets a tree of its own from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``),
+clustered by 20 sinks within 40 um. The SRAM clock pins hang on gates of their
+own (``ICGx4``). Up to six rounds then move whole branches by ``BUFx4`` steps
+of about 20 ps towards the mean latency on estimated wires, and setup and hold
+are repaired with margins of 10 and 15 ps.
+
+Global route
+------------
+
+``flow/groute.tcl`` writes ``7_global.odb`` (``make groute``).
+
+- The capacity of each layer is adjusted on its own: 0.25 on M2 to M4, 0.15 on
+  M5, 0.10 on M6 and M7. Over the macro row, which blocks M1 to M4, only M6
+  runs east-west, and with 0.25 everywhere clock nets that crossed the row
+  detoured around it. In ``r06`` the net ``clknet_3_2_0_u_cache.gclk`` ran
+  122 um for a span of about 34 um, and the leaf net of
+  ``clkbuf_4_4__f_u_cache.gclk`` drove 52 fF where the tree had estimated 28,
+  so that one branch arrived 100 ps late. On the ``r06`` tree the per-layer
+  adjustments took the worst branch at global route from 143.0 to 43.6 ps
+  off the mean, setup from -193.1 to -125.3 ps at SS and hold from -135.2 to
+  -60.0 ps at FF.
+- Clock pins whose slew is over 50 ps at SS get a ``BUFx8`` beside them, and
+  only the changed nets are routed again.
+- ``repair_design`` and ``repair_timing`` (setup margin 10 ps, hold 15 ps) then
+  work on global-route parasitics, and legalization moves are routed again
+  incrementally. In a trial on the ``r06`` tree, with the branch moves below
+  still in, this reached +5.1 ps of setup at SS and +14.1 ps of hold at FF at
+  global route, for 3,800 more cells.
+- Branches are not moved on global routes. Moving them by whole buffers made
+  the spread worse in every round: 43.6 ps, then 72.2 and 69.6 ps with a full
+  global route between rounds, and 68.0, then 82.8 and 87.9 ps with
+  incremental ones. A buffer in front of a long, detoured clock wire adds much
+  more than the 20 ps step. Removing buffers after a second global route also
+  crashed the router (``GlobalRouter::removeNet``).
+
+Detailed route
+--------------
+
+``flow/route.tcl`` reads the global routes from ``7_global.odb``, routes on
+M2 to M7 and extracts the parasitics (``7_route.spef``). The router needs about
+36 GB at 8 threads, and two hours at about 95,000 cells. Violations are
+reported, and the run goes on to the sign-off, whose routing check fails on
+them.
+
+ECO
+---
+
+``flow/eco.tcl`` works on the routed database with its extracted parasitics.
+
+- Swaps between flavours keep each cell's outline and pins, so the routed
+  wires stand. Setup takes ``repair_timing`` with the Vt swap alone (no last
+  gasp, pin swaps, cloning, buffering or sizing down). Hold swaps one cell a
+  path to the next slower flavour (SLVT to LVT, LVT to RVT), the cell nearest
+  the endpoint whose setup slack stays over 5 ps. Flops are swapped too,
+  since a scan path from one flop to the next has no other cell; clock gates
+  and latches are left alone. The stage stops if any cell was added or
+  changed its outline.
+- On the ``r06`` routed database a first version, whose setup repair still
+  had its last gasp, took setup from -256.1 to -11.8 ps at SS with 653 Vt
+  swaps, but also sized up 14 cells and swapped pins on 2, which would need new
+  wires; those moves are now off. Without them, setup went from -256.1 to
+  -37.1 ps with 775 Vt swaps. Hold swaps without flops slowed 2,103 cells and
+  took the total negative hold slack from -37,048 to -29,432 ps; the worst
+  stayed at -121.0 ps at FF. A scan path from one flop to the next has no
+  cell between the flops, so flops are now swapped as well, which has not
+  been tried on its own.
+- Repairs that need new wires (branch balance, clock-pin slew buffers,
+  ``repair_design``, buffering for setup and hold) run only with
+  ``ECO_REROUTE = 1``. The router then routes the whole block again: in
+  ``r06`` that reroute had 25,016 violations after its first iteration and
+  was still in its second after 70 minutes.
 
 Project reports
 ---------------

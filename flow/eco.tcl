@@ -22,109 +22,209 @@ proc elapsed {step} {
 report_clock_balance $report $::env(CTS_CORNERS)
 report_figures $report "routed, extracted"
 
-# BEFORE
-# Cells, masters, places and nets before the edits, so that only what changed is placed and routed again.
-set before {}
-foreach inst [$block getInsts] {
-  set nets [lmap iterm [$inst getITerms] {
-    expr {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} ? [continue] : [[$iterm getNet] getName]}
-  }]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
-# BRANCH BALANCE
-# The tree was balanced on estimated clock wires, and the routed branches of the first full pass spread
-# 59 ps from the mean at SS against 45 ps before routing. One round moves each branch by whole buffers
-# on the extracted delays. The incremental router can not follow a removed buffer (GRT-0703), so the
-# removals come before it starts and the insertions after.
-set moves [branch_moves]
-set moved [apply_moves $moves -1]
-remove_fillers
-global_route -start_incremental
-incr moved [apply_moves $moves 1]
-puts $report "branch balance moved $moved buffers"
-elapsed {branch balance}
-
-# CLOCK SLEW
-# Sign-off holds clock pins to 60 ps at TT, and the first full pass had 123 over, up to 170 ps, on
-# long wires where SS and TT slews differ little.
-puts $report "clock slew repair added [repair_clock_slew $::env(ECO_CLOCK_SLEW)] buffers"
-report_clock_balance $report $::env(CTS_CORNERS)
-
-# REPAIR
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-# Buffer removal, pin swaps and cloning would change nets of cells that are not rerouted, so they are
-# left out.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
-  -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-elapsed {repair}
-
-# CHANGES
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+# METAL-FREE REPAIR
+# A swap between flavours of one cell keeps its outline and pins, so the routed wires stand as they are.
+# Setup takes faster flavours (repair_timing's Vt swap alone), hold slower ones on cells whose setup
+# slack leaves room, flops included, since a scan path from one flop to the next has no other cell.
+# The global router follows the swaps between its incremental calls, and the
+# detailed routes are not touched.
+set flavours [list $::env(VT_FAST) $::env(VT_BASE) $::env(VT_LOW_LEAK)]
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> base tag]} {
+    return ""
   }
+  set index [lsearch -exact $::flavours $tag]
+  if {$index < 0 || $index == [llength $::flavours] - 1} {
+    return ""
+  }
+  return "$base[lindex $::flavours [expr {$index + 1}]]"
 }
-set removed [lmap name [dict keys $before] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]
-puts $report "repair changed [dict size $changed] cells and removed [llength $removed]"
 
-# Unchanged cells are locked while the new and resized ones are legalized, and every net of a new,
-# resized or moved cell, or of a removed one, loses its wires and is routed again.
-if {[dict size $changed] || [llength $removed]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# Swaps one cell on each failing hold path a round, the cell nearest the endpoint whose setup slack
+# stays over the margin after the swap. The paths are read into pin names before any swap, since a swap
+# frees the timer's path objects. Returns the number of cells swapped.
+proc repair_hold_by_flavour {hold_margin setup_margin rounds} {
+  set swapped 0
+  set refused {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                        -slack_max [sta::time_ui_sta $hold_margin]] {
+      if {[sta::time_sta_ui [$path_end slack]] >= $hold_margin} continue
+      lappend paths [lmap pin [[$path_end path] pins] {
+        expr {[get_property $pin direction] eq "output" && ![sta::is_clock $pin] ?
+          "[[sta::sta_to_db_inst [$pin instance]] getName]/[get_property $pin lib_pin_name]" : [continue]}
+      }]
     }
+    set count 0
+    foreach names $paths {
+      foreach name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || [get_property $pin slack_min] >= $hold_margin} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set cell [$inst getName]
+        if {[dict exists $refused $cell]} continue
+        set master [slower_master $inst]
+        if {$master eq "" || [regexp {^(DHL|DLL|ICG)} $master]} continue
+        set old [[$inst getMaster] getName]
+        replace_cell [sta::find_instance $cell] $master
+        if {[get_property $pin slack_max] < $setup_margin} {
+          replace_cell [sta::find_instance $cell] $old
+          dict set refused $cell 1
+          continue
+        }
+        incr count
+        break
+      }
+    }
+    incr swapped $count
+    puts $::report "hold round $round: [llength $paths] endpoints under the margin, $count cells to a slower flavour"
+    flush $::report
+    if {!$count} break
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  return $swapped
+}
 
-  set nets {}
+# Outlines of every cell before the swaps: a swap that changed one would need new wires.
+proc outlines {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    dict set found [$inst getName] [list [$master getWidth] [$master getHeight]]
+  }
+  return $found
+}
+
+set outlines [outlines]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+set slowed [repair_hold_by_flavour $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_ROUNDS)]
+global_route -end_incremental
+set grown 0
+dict for {name outline} [outlines] {
+  if {![dict exists $outlines $name] || [dict get $outlines $name] ne $outline} {
+    incr grown
+  }
+}
+if {$grown} {
+  error "$grown cells were added or changed their outline in the flavour swaps"
+}
+puts $report "hold: $slowed cells to a slower flavour"
+report_figures $report "after flavour swaps"
+elapsed {flavour swaps}
+
+# REPAIR WITH NEW WIRES
+# Branch balance, clock-pin slew buffers, repair_design and buffering for setup and hold change nets,
+# and this router then routes the whole block again: the reroute of the r06 ECO had 25,016 violations
+# after its first iteration and was still in its second after 70 minutes. It runs only with
+# ECO_REROUTE = 1.
+if {$::env(ECO_REROUTE)} {
+  # BEFORE
+  # Cells, masters, places and nets before the edits, so that only what changed is placed and routed again.
+  set before {}
+  foreach inst [$block getInsts] {
+    set nets [lmap iterm [$inst getITerms] {
+      expr {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND} ? [continue] : [[$iterm getNet] getName]}
+    }]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  # BRANCH BALANCE
+  # The tree was balanced on estimated clock wires, and the routed branches of the first full pass spread
+  # 59 ps from the mean at SS against 45 ps before routing. One round moves each branch by whole buffers
+  # on the extracted delays. The incremental router can not follow a removed buffer (GRT-0703), so the
+  # removals come before it starts and the insertions after.
+  set moves [branch_moves]
+  set moved [apply_moves $moves -1]
+  remove_fillers
+  global_route -start_incremental
+  incr moved [apply_moves $moves 1]
+  puts $report "branch balance moved $moved buffers"
+  elapsed {branch balance}
+
+  # CLOCK SLEW
+  # Sign-off holds clock pins to 60 ps at TT, and the first full pass had 123 over, up to 170 ps, on
+  # long wires where SS and TT slews differ little.
+  puts $report "clock slew repair added [repair_clock_slew $::env(ECO_CLOCK_SLEW)] buffers"
+  report_clock_balance $report $::env(CTS_CORNERS)
+
+  # REPAIR
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # Buffer removal, pin swaps and cloning would change nets of cells that are not rerouted, so they are
+  # left out.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap \
+    -skip_gate_cloning -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  elapsed {repair}
+
+  # CHANGES
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $changed $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-          dict set nets [[$iterm getNet] getName] 1
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    }
+  }
+  set removed [lmap name [dict keys $before] { expr {[$block findInst $name] eq "NULL" ? $name : [continue]} }]
+  puts $report "repair changed [dict size $changed] cells and removed [llength $removed]"
+
+  # Unchanged cells are locked while the new and resized ones are legalized, and every net of a new,
+  # resized or moved cell, or of a removed one, loses its wires and is routed again.
+  if {[dict size $changed] || [llength $removed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set nets {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $changed $name] || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            dict set nets [[$iterm getNet] getName] 1
+          }
         }
       }
     }
-  }
-  foreach name $removed {
-    foreach net [lindex [dict get $before $name] 2] {
-      dict set nets $net 1
+    foreach name $removed {
+      foreach net [lindex [dict get $before $name] 2] {
+        dict set nets $net 1
+      }
     }
-  }
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
+    puts $report "[dict size $nets] nets routed again"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    set violations 0
+    if {[file exists $reports/eco_drc.rpt]} {
+      set file [open $reports/eco_drc.rpt]
+      set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+      close $file
+    }
+    puts $report "detailed route violations $violations"
+    elapsed {routing}
+    # As after detailed route, violations are reported and the run goes on to the sign-off.
+    if {$violations} {
+      puts "WARNING: $violations violations after the ECO route, see $reports/eco_drc.rpt"
+    }
+  } else {
+    global_route -end_incremental
   }
-  puts $report "[dict size $nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  set violations 0
-  if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
-    close $file
-  }
-  puts $report "detailed route violations $violations"
-  elapsed {routing}
-  # As after detailed route, violations are reported and the run goes on to the sign-off.
-  if {$violations} {
-    puts "WARNING: $violations violations after the ECO route, see $reports/eco_drc.rpt"
-  }
-} else {
-  global_route -end_incremental
 }
 
 global_connect

@@ -113,6 +113,9 @@ ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN  = 10
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
+ECO_HOLD_ROUNDS  = 20
+# The repair that needs new wires routes the whole block again (flow/eco.tcl), so it is off
+ECO_REROUTE      = 0
 
 # FINISH
 FINISH_FILL         = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10

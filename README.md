@@ -84,7 +84,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-tests |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make cts`, `route`, `eco`, `finish` | clock trees; routing; the ECO round on the routed database; fill, netlist, SPEF and GDS |
+| `make cts`, `groute`, `route`, `eco`, `finish` | clock trees; global route with clock-pin slew buffers and repair; detailed route and extraction; the ECO round on the routed database; fill, netlist, SPEF and GDS |
 | `make views` | GDS, LEF, Liberty (SS and FF, one corner a session), netlist, SPEF and SDC for the top |
 | `make signoff` | every stage from a clean build, the whole sign-off run, then the project's reports |
 | `make slvt-share`, `acc-loops`, `ir-share` | SLVT share, the accumulate loops' slack at SS, the block's IR share |
