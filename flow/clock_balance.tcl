@@ -187,15 +187,16 @@ proc balance_branches {} {
 }
 
 # A clock pin whose slew at the slowest loaded corner is over the limit gets a buffer next to it,
-# shared with the other such pins of its net. Returns the number of buffers added.
-proc repair_clock_slew {limit} {
+# shared with the other such pins of its net. With skip_macros, the macros' clock pins are left out.
+# Returns the number of buffers added.
+proc repair_clock_slew {limit {skip_macros 0}} {
   set over {}
   foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[is_buffer $inst]} continue
+    if {[is_buffer $inst] || ($skip_macros && [[$inst getMaster] isBlock])} continue
     dict lappend over [get_full_name [get_net -of_objects $pin]] $pin
   }
   set added 0

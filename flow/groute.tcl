@@ -68,7 +68,10 @@ elapsed {global route}
 
 # CLOCK-PIN SLEW ON GLOBAL ROUTES
 # Clock pins whose slew is over the limit get a buffer beside them, and only the changed nets are routed
-# again. Branches are not moved here: on the r06 tree, moving them by whole buffers on the global routes
+# again. The macros' clock pins are left out: in r07 their buffers moved the SRAMs' clocks from 39 ps
+# before to 9 ps after the registers' mean at SS, to 0 to 122 ps after it; hold at the SRAMs' data
+# inputs then failed by up to 107 ps, and setup and hold repair took 72 minutes and most of the stage's
+# 6,792 new cells. Branches are not moved here: on the r06 tree, moving them by whole buffers on the global routes
 # spread them further at every round (43.6 ps, then 72.2 and 69.6 with a full global route between
 # rounds; 68.0, then 82.8 and 87.9 with incremental ones), since a buffer in front of a long, detoured
 # clock wire adds far more than the step that the tree stage measured, and removing buffers after a
@@ -78,7 +81,7 @@ global_route -start_incremental
 # The placement is legal already, and one detailed placement sets up the legalizer that insert_buffer
 # calls; without it the first insertion stops on a division by zero (Opendp::pointOffMacro).
 detailed_placement
-set buffered [repair_clock_slew $::env(ROUTE_CLOCK_SLEW)]
+set buffered [repair_clock_slew $::env(ROUTE_CLOCK_SLEW) 1]
 legalize_new $names
 global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
 estimate_parasitics -global_routing
