@@ -114,8 +114,9 @@ First review
      - minor
      - Chains are recounted at the first synthesis.
      - ``runs/r02_first_placement.rst``: eight core chains of 2,168 flops
-       (2,242 in ``r03`` and in the stitch report of ``r05``), over 1,500,
-       listed as a miss
+       (2,242 in ``r03`` and in the stitch report of ``r05``; 2,277 to 2,280
+       in the stitch report of ``r07``, ``runs/r07_third_pass.rst``), over
+       1,500, listed as a miss
 
 Second review
 -------------

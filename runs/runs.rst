@@ -82,6 +82,19 @@ clocks and says little. Overflow and DRC come with routing.
      - 95,271
      - 14,984 (cells only)
 
+   * - ``r07_third_pass``
+     - RTL ``487de2a``, flow ``85b4694`` to the tree, ``acf1d54`` for routing,
+       ECO of ``16745a5``
+     - detailed route, extracted (ECO and sign-off running when this row was
+       written)
+     - -21.1 (SS, extracted)
+     - -100.6
+     - -12.9 (FF)
+     - 0
+     - 0 router violations
+     - 104,110
+     - 15,810 (cells only)
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` is not
 written yet: the first whole run (``r05``) failed before its record could be
 renewed, and the record waits for a run of the fixed flow.

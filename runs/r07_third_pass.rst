@@ -1,0 +1,124 @@
+r07: third pass, with a global-route stage and a metal-free ECO
+================================================================
+
+The third pass ran in a fresh clone of the repository. ``make cts`` built
+synthesis to the clock tree at ``85b4694`` (synthesis with ``-keepdc`` of
+``77af85d``, chains of ``bbb951e``, the core fixed at the frozen outline).
+``make signoff SIGNOFF_ARGS=--record`` then ran in the same clone at
+``acf1d54``, reusing those stages, whose input hashes were unchanged. The ECO
+script and settings of ``16745a5`` were pulled into the clone while the
+global-route stage ran, before the ECO stage started. So this is not one
+``make signoff`` from a clean checkout, though every stage ran from committed
+files in a clone that started empty.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - worst setup, SS (ps)
+     - worst hold, FF (ps)
+     - clock branches, SS
+     - cells
+   * - synthesis
+     -
+     -
+     -
+     -
+     - 88,031
+   * - placement (ideal clocks)
+     - 13 min
+     - -4.2
+     - (SS) +19.6
+     -
+     -
+   * - clock tree and repair
+     - 12 min
+     - +10.6
+     - +9.8
+     - worst 57.1 ps off the mean
+     - 97,318
+   * - global route, before repair
+     - 7 min
+     - -89.5
+     - -31.3
+     - worst 98.3 ps off
+     - 97,318
+   * - global route, repaired
+     - 85 min
+     - +2.5
+     - -19.8
+     - worst 113.0 ps off
+     - 104,110
+   * - detailed route, extracted
+     - 148 min, 37 GB at 8 threads
+     - -21.1
+     - -12.9
+     - worst 148.5 ps off
+     - 104,110
+
+Clock tree
+----------
+
+- The branch balance at the tree stage did not settle. Its six rounds moved
+  108, 29, 34, 66, 34 and 24 buffers, and the worst branch ended 56.3 ps off
+  the mean at SS, against 31.0 ps in ``r06``. Hold repair added 7,670 cells,
+  and the stage ended at 97,318 cells.
+- The eight core chains hold 2,277 to 2,280 flops each and the fabric chain
+  101 (``reports/scan_chains.txt``), against the plan's 1,500.
+
+Global route
+------------
+
+- With the per-layer adjustments of ``9cf35c5`` the first global route had no
+  overflow and 961,323 um of wire, M6 at 32.6% and M7 at 1.1%. The worst
+  branch was 98.3 ps off the mean at SS, setup -89.5 ps at SS and hold
+  -31.3 ps at FF.
+- A first attempt at ``9cf35c5`` moved branches on the global routes with a
+  full global route between rounds, and crashed in the second round while
+  removing buffers:
+
+  ::
+
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     3# odb::dbNet::destroy(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+  The trials on the ``r06`` tree had already shown that these moves spread
+  the branches further (``doc/flow.rst``, Global route), so ``acf1d54``
+  dropped them and kept the clock-pin slew buffers alone.
+- The 36 clock-pin slew buffers included one on each SRAM's clock pin
+  (``clkslew16637`` on ``u_csnap.u_mem`` and five more). ``repair_clock_slew``
+  places a buffer at the mean of its loads' origins, which for a macro is its
+  lower-left corner, away from the clock pin. The SRAMs' clocks moved from
+  39 ps before to 9 ps after the registers' mean at SS, to 0 to 122 ps after
+  it. Hold at the
+  SRAM data inputs then failed by up to 107 ps (``u_snap3.u_mem/addr_in[1]``,
+  ``u_snap2.u_mem/wd_in[34]``), and setup and hold repair took 72 minutes and
+  added most of the stage's 6,792 cells. Fix (``0426038``, not yet through a
+  run): no slew buffers on macro clock pins.
+- After repair, setup was +2.5 ps at SS and hold -19.8 ps at FF (total
+  -1,261.5 ps), at 104,110 cells and 15,809.7 um2.
+
+Detailed route
+--------------
+
+- Detailed routing ended with no violation: 37,799 after the first
+  iteration, then 5,368, 3,698, 176, 22, 2, 2 and 0, in 2 hours 28 minutes at
+  8 threads (peak 37 GB).
+- Extracted, setup was -21.1 ps at SS (total -100.6 ps) and hold -12.9 ps at
+  FF (total -197.7 ps), against -256.1 and -120.9 ps in ``r06``.
+- The routed clock branches spread to 148.5 ps off the mean at SS, and the
+  SRAMs' clock pins stood 14.7 to 120.6 ps after it. The port registers lie
+  from -49.8 to +58.7 ps off the mean at SS.
+
+ECO and sign-off
+----------------
+
+The ECO round and the sign-off run of this pass were running when this part
+of the record was written.

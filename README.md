@@ -30,6 +30,10 @@ keeps constant and duplicate flops for the rtl check (`77af85d`, about 1,300
 more cells). A second pass from the flow of `3d1a069` routed with no violation,
 but its clock branches spread 128 ps once routed, and setup read -256.1 ps at
 SS and hold -120.9 ps at FF before the ECO round (`runs/r06_second_pass.rst`).
+A third pass (`r07`, `runs/r07_third_pass.rst`) adds a global-route stage
+that repairs on global-route parasitics, and an ECO of flavour swaps that keeps
+the routed wires. It routed with no violation, and extracted it read setup
+-21.1 ps at SS and hold -12.9 ps at FF before its ECO round.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
