@@ -7,9 +7,14 @@ synthesis to the clock tree at ``85b4694`` (synthesis with ``-keepdc`` of
 ``make signoff SIGNOFF_ARGS=--record`` then ran in the same clone at
 ``acf1d54``, reusing those stages, whose input hashes were unchanged. The ECO
 script and settings of ``16745a5`` were pulled into the clone while the
-global-route stage ran, before the ECO stage started. So this is not one
-``make signoff`` from a clean checkout, though every stage ran from committed
-files in a clone that started empty.
+global-route stage ran, before the ECO stage started. That make had read
+the settings before the pull, so the ECO stopped on a setting it lacked
+(``can't read "::env(ECO_HOLD_ROUNDS)"``), and ``make signoff
+SIGNOFF_ARGS=--record -o build/fjord_pimc/7_global.odb`` was started again
+at ``16745a5``; ``-o`` kept the global-route stage, whose input hash includes
+the ECO settings, and detailed routing was reused by its unchanged hash. So
+this is not one ``make signoff`` from a clean checkout, though every stage ran
+from committed files in a clone that started empty.
 
 Stages
 ------
@@ -58,6 +63,12 @@ Stages
      - -21.1
      - -12.9
      - worst 148.5 ps off
+     - 104,110
+   * - ECO, flavour swaps
+     - 2 min of swaps
+     - +5.2
+     - -5.1
+     - unchanged
      - 104,110
 
 Clock tree
@@ -117,8 +128,26 @@ Detailed route
   SRAMs' clock pins stood 14.7 to 120.6 ps after it. The port registers lie
   from -49.8 to +58.7 ps off the mean at SS.
 
-ECO and sign-off
-----------------
+ECO
+---
 
-The ECO round and the sign-off run of this pass were running when this part
-of the record was written.
+The metal-free ECO (``16745a5``) took 94 seconds of swaps on the extracted
+routed database:
+
+::
+
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    hold round 0: 33 endpoints under the margin, 33 cells to a slower flavour
+    hold round 1: 27 endpoints under the margin, 27 cells to a slower flavour
+    hold round 2: 15 endpoints under the margin, 1 cells to a slower flavour
+    hold round 3: 14 endpoints under the margin, 0 cells to a slower flavour
+
+Five Vt swaps took setup from -21.1 to +5.2 ps at SS, and 61 cells to slower
+flavours took hold from -12.9 to -5.1 ps at FF (total -197.7 to -37.6 ps),
+all without new wires. Fourteen endpoints stayed under the 10 ps hold margin.
+
+Sign-off
+--------
+
+The sign-off run of this pass was running when this part of the record was
+written.

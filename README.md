@@ -33,7 +33,8 @@ SS and hold -120.9 ps at FF before the ECO round (`runs/r06_second_pass.rst`).
 A third pass (`r07`, `runs/r07_third_pass.rst`) adds a global-route stage
 that repairs on global-route parasitics, and an ECO of flavour swaps that keeps
 the routed wires. It routed with no violation, and extracted it read setup
--21.1 ps at SS and hold -12.9 ps at FF before its ECO round.
+-21.1 ps at SS and hold -12.9 ps at FF; the ECO's flavour swaps took these to
++5.2 and -5.1 ps in the flow's own timing.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
