@@ -151,13 +151,22 @@ ECO
 ``flow/eco.tcl`` works on the routed database with its extracted parasitics.
 
 - Swaps between flavours keep each cell's outline and pins, so the routed
-  wires stand. Setup takes ``repair_timing`` with the Vt swap alone (no last
-  gasp, pin swaps, cloning, buffering or sizing down). Hold swaps one cell a
+  wires stand. Setup swaps cells on each failing path to the next faster
+  flavour, from the endpoint back, where hold at the cell stays over its
+  margin. Hold swaps one cell a
   path to the next slower flavour (SLVT to LVT, LVT to RVT), the cell nearest
   the endpoint whose setup slack stays over 5 ps. Flops are swapped too,
   since a scan path from one flop to the next has no other cell; clock gates
   and latches are left alone. The stage stops if any cell was added or
-  changed its outline.
+  changed its outline, or if any net lost its wires.
+- In ``r07`` the first version called ``repair_timing`` with the Vt swap
+  alone and ended the incremental global route after the swaps. Both reroute
+  the nets of the swapped cells globally and take their detailed wires off:
+  187 nets were open at sign-off (lvs, routing and parasitics). The stage now
+  swaps by its own script for setup too and leaves the incremental router
+  open. On the ``r07`` routed database that version lost no wire and took
+  setup from -21.1 to +1.0 ps at SS with 20 swaps, and hold from -12.9 to
+  -5.1 ps at FF with 61.
 - On the ``r06`` routed database a first version, whose setup repair still
   had its last gasp, took setup from -256.1 to -11.8 ps at SS with 653 Vt
   swaps, but also sized up 14 cells and swapped pins on 2, which would need new

@@ -41,6 +41,72 @@ proc slower_master {inst} {
   return "$base[lindex $::flavours [expr {$index + 1}]]"
 }
 
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $name -> base tag]} {
+    return ""
+  }
+  set index [lsearch -exact $::flavours $tag]
+  if {$index <= 0} {
+    return ""
+  }
+  return "$base[lindex $::flavours [expr {$index - 1}]]"
+}
+
+# The pin names along a path end's data path, drivers only, from the endpoint back, with the endpoint
+# first. The names are read before any swap, since a swap frees the timer's path objects.
+proc path_drivers {path_end} {
+  set pin [$path_end pin]
+  set names [list "[[sta::sta_to_db_inst [$pin instance]] getName]/[get_property $pin lib_pin_name]"]
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+      lappend names "[[sta::sta_to_db_inst [$pin instance]] getName]/[get_property $pin lib_pin_name]"
+    }
+  }
+  return $names
+}
+
+# Swaps cells on each failing setup path to the next faster flavour, from the endpoint back, until the
+# endpoint meets the margin, keeping each swap only where hold at its pin stays over the hold margin.
+# repair_timing's own Vt swap works through the incremental router, which took the detailed wires off
+# the nets of the swapped cells in r07. Returns the number of cells swapped.
+proc repair_setup_by_flavour {setup_margin hold_margin rounds} {
+  set swapped 0
+  set refused {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [lmap path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                                -slack_max [sta::time_ui_sta $setup_margin]] {
+      expr {[sta::time_sta_ui [$path_end slack]] < $setup_margin ? [path_drivers $path_end] : [continue]}
+    }]
+    set count 0
+    foreach names $paths {
+      foreach name [lrange $names 1 end] {
+        if {[get_property [sta::find_pin [lindex $names 0]] slack_max] >= $setup_margin} break
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set cell [$inst getName]
+        if {[dict exists $refused $cell]} continue
+        set master [faster_master $inst]
+        if {$master eq "" || [regexp {^(DHL|DLL|ICG)} $master]} continue
+        set old [[$inst getMaster] getName]
+        replace_cell [sta::find_instance $cell] $master
+        if {[get_property $pin slack_min] < $hold_margin} {
+          replace_cell [sta::find_instance $cell] $old
+          dict set refused $cell 1
+          continue
+        }
+        incr count
+      }
+    }
+    incr swapped $count
+    puts $::report "setup round $round: [llength $paths] endpoints under the margin, $count cells to a faster flavour"
+    flush $::report
+    if {!$count} break
+  }
+  return $swapped
+}
+
 # Swaps one cell on each failing hold path a round, the cell nearest the endpoint whose setup slack
 # stays over the margin after the swap. The paths are read into pin names before any swap, since a swap
 # frees the timer's path objects. Returns the number of cells swapped.
@@ -98,10 +164,11 @@ proc outlines {} {
 
 set outlines [outlines]
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+set sped [repair_setup_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_ROUNDS)]
+puts $report "setup: $sped cells to a faster flavour"
 set slowed [repair_hold_by_flavour $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_ROUNDS)]
-global_route -end_incremental
+# The incremental router is left open: ending it reroutes the nets of every swapped cell, and in r07 that
+# took the detailed wires off 187 nets, which sign-off found open.
 set grown 0
 dict for {name outline} [outlines] {
   if {![dict exists $outlines $name] || [dict get $outlines $name] ne $outline} {
@@ -110,6 +177,12 @@ dict for {name outline} [outlines] {
 }
 if {$grown} {
   error "$grown cells were added or changed their outline in the flavour swaps"
+}
+set unrouted [lmap net [$block getNets] {
+  expr {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] > 1 && [$net getWire] eq "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets lost their wires in the flavour swaps, first [lindex $unrouted 0]"
 }
 puts $report "hold: $slowed cells to a slower flavour"
 report_figures $report "after flavour swaps"

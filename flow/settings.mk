@@ -114,6 +114,7 @@ ECO_HOLD_MARGIN  = 10
 ECO_SLEW_MARGIN  = 10
 ECO_CAP_MARGIN   = 10
 ECO_HOLD_ROUNDS  = 20
+ECO_SETUP_ROUNDS = 20
 # The repair that needs new wires routes the whole block again (flow/eco.tcl), so it is off
 ECO_REROUTE      = 0
 
