@@ -78,7 +78,10 @@ First review
      - sign-off run ``r05``: hold in ``shift`` missed by 192 ps at SS and
        122 ps at FF, all from ``scan_en``'s ``ahb_hclk`` delay into core-clock
        gates; the shift constraints now time ``scan_en`` against
-       ``core_clk`` alone, and the next whole run shows the result
+       ``core_clk`` alone. Sign-off run ``r07``: hold in ``shift`` at FF is
+       -36.7 ps, the same paths and figure as in ``func``
+       (``u_cache.snap_wdata_q`` into the snapshot write data), and no
+       ``scan_en`` path misses; listed under slack
    * - 8
      - Macro pin registers and hold buffers were missing from the size
        estimate, and the central channel was too small.
@@ -94,9 +97,10 @@ First review
      - The block aims at 1.0% per rail at the crossings of its M7 pins with
        the top's M8 straps and leaves 2.0% to the top.
      - sign-off ``ir`` fed at the crossings only
-       (``signoff/fjord_pimc.sources.toml``) and ``make ir-share``; in
-       ``r05`` the ir check refused the split-port netlist, so no drop has
-       been measured yet
+       (``signoff/fjord_pimc.sources.toml``, 147 VDD and 154 VSS points) and
+       ``make ir-share``: in ``r07`` the ir check passed and the block's worst
+       drop is 0.931% of the supply, under its 1.0% share
+       (``runs/r07_third_pass.rst``)
    * - 10
      - The interpolation weight was 0/0 for an exact bin or two entries with
        one bin.

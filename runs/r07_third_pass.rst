@@ -149,5 +149,73 @@ all without new wires. Fourteen endpoints stayed under the 10 ps hold margin.
 Sign-off
 --------
 
-The sign-off run of this pass was running when this part of the record was
-written.
+``signoff run signoff/fjord_pimc.toml -j 8 --record`` read the finished
+layout of the ECO's first version (``runs/r07/signoff_console.txt``):
+
+::
+
+    SIGNOFF FAIL fjord_pimc (not signed off): 17 passed; failed: gatesim, rtl,
+    power, ir, lvs, parasitics, record; open: routing, slack, clocks,
+    electrical
+
+- gatesim, rtl, power, ir and record failed only on their pending rows,
+  under which nothing failed any more; the rows are removed. Netlist simulation
+  passes its 22 items, the rtl check passes on the ``-keepdc`` synthesis, power
+  reads 44.9 mW, and the IR drop passes at the 147 VDD and 154 VSS feed points
+  of the crossings.
+- lvs, routing and parasitics: 187 nets open, the nets that the ECO left
+  without wires. Detailed routing itself had none. The fix (``c225175``)
+  keeps them (``doc/flow.rst``, ECO); it has not been through sign-off.
+- slack: setup met, +5.2 ps at SS. Hold -36.7 ps at FF in both modes
+  (88 of 37,326 endpoints, 1.07 ns in all) and -29.0 ps at SS, worst from
+  ``u_cache.snap_wdata_q`` to ``u_snap2``/``u_snap3`` ``wdata_q``. The flow's
+  own timing after the ECO read -5.1 ps at FF with the flow constraints; the
+  finish stage's functional timing read -36.7 ps, as sign-off did. Some of
+  the difference may come from the 187 open nets.
+- clocks: port-register skew 58.6 ps at SS against 50 ps on 2 of 447
+  registers (``u_snap1.rdata[30]`` latest), and clock-pin slew 68.3 ps at TT
+  against 60 ps on 6 of 18,332 pins (``u_snap0.rdata[90]``).
+- electrical: 147 pins over the 320 ps slew limit at SS, worst 929 ps into
+  ``u_lane0.product_carry_q[0]``; no capacitance miss (two in ``r05``).
+- DRC passed, and so did equiv, crossings, coverage, mutants, bench, goals
+  (die area 36,667 um2 at the fixed outline) and the rest.
+
+Project reports
+---------------
+
+``make signoff`` then ran the project's reports on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - ``slvt-share``
+     - PASS: 0.33% of 104,110 standard cells are SLVT
+   * - ``acc-loops``
+     - PASS: +704.5 ps at SS in func
+   * - ``ir-share``
+     - PASS: worst drop 0.931% of the supply, against 1.0%. Its note says the
+       configuration names no feed points, which is wrong: they stand in the
+       included ``signoff/fjord_pimc.sources.toml``, and the sign-off run
+       used them. The report's reading of the configuration is a listed
+       weakness.
+   * - ``gate-reset``
+     - FAIL: ``scan_out[2]``, ``scan_out[3]`` and ``scan_out[4]`` never known
+       after reset, on a netlist with 187 open nets; not yet looked into
+   * - ``scan-flush``
+     - PASS: 9 chains flushed (2,277 to 2,280 flops and 101), 2,536 shift
+       cycles
+   * - ``power-ratio``
+     - PASS: idle 1.647 mW against full 24.437 mW, 6.74%
+
+The hand-off views (``make views``) were not run on this pass.
+
+Lost files
+----------
+
+A later ``make layout-image`` in the same clone started the global-route
+stage again, since its input hash includes the ECO settings that had been
+pulled in. It was stopped at once, but it had already emptied
+``reports/groute.txt`` and ``logs/7_global.log``. The global-route figures
+above were read from that report while the pass ran.

@@ -85,16 +85,15 @@ clocks and says little. Overflow and DRC come with routing.
    * - ``r07_third_pass``
      - RTL ``487de2a``, flow ``85b4694`` to the tree, ``acf1d54`` for routing,
        ECO of ``16745a5``
-     - detailed route, extracted (ECO and sign-off running when this row was
-       written)
-     - -21.1 (SS, extracted)
-     - -100.6
-     - -12.9 (FF)
+     - GDS and whole sign-off (``SIGNOFF FAIL``, 17 passed)
+     - +5.2 (SS, sign-off)
      - 0
-     - 0 router violations
+     - -36.7 (FF, sign-off)
+     - 0
+     - 0 router violations; 187 nets opened by the ECO; DRC pass
      - 104,110
      - 15,810 (cells only)
 
-The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` is not
-written yet: the first whole run (``r05``) failed before its record could be
-renewed, and the record waits for a run of the fixed flow.
+The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
+figures of the sign-off run of ``r07`` (``signoff run ... --record`` through
+``make signoff``).

@@ -10,54 +10,52 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r05.png)
+![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r07.png)
 
-The picture is the routed layout of the first full pass (`r05`), from the
-frozen RTL of `487de2a` and the flow of `0ede2d7`.
+The picture is the routed layout of the third pass (`r07`), from the frozen
+RTL of `487de2a`.
 
 **The design is not signed off.** The RTL is frozen at `487de2a`
-(`runs/rtl_freeze.rst`). The first full pass reached GDS and a whole sign-off
-run, `SIGNOFF FAIL` with 20 checks passed and 9 failed (`runs/r05_first_full_pass.rst`).
-The table gives the state of each target and the run that measured it. Every
-miss stands in `signoff/pending`.
+(`runs/rtl_freeze.rst`). The third pass (`r07`, `runs/r07_third_pass.rst`)
+went to GDS and a whole sign-off run in both modes: `SIGNOFF FAIL`, 17 checks
+passed, and every check that did not pass stands in `signoff/pending` with its
+figure. Setup is met (+5.2 ps at SS); hold (-36.7 ps at FF), two clock checks
+and slew miss; and the ECO's first version left 187 nets without wires, which
+fails routing, LVS and parasitics. The pass ran in a clone that started
+empty, but not as one `make signoff`: it was started at `85b4694` and
+`acf1d54`, took the ECO of `16745a5` while it ran, and was started again at the
+ECO stage (the record says how). The table's figures come from that pass.
 
-The fixes that `r05` called for are committed but have not yet been through a
-whole run: bus ports in the netlist (`e9d53f1`), chains ending on resettable
-flops (`e9d53f1`, `bbb951e`), `u_csnap` one track above `u_pmat` (`3d1a069`),
-the ECO round with branch balance and clock-slew buffers (`e4314eb`), the
-scan enable against one clock in shift mode (`b2b44de`), and synthesis that
-keeps constant and duplicate flops for the rtl check (`77af85d`, about 1,300
-more cells). A second pass from the flow of `3d1a069` routed with no violation,
-but its clock branches spread 128 ps once routed, and setup read -256.1 ps at
-SS and hold -120.9 ps at FF before the ECO round (`runs/r06_second_pass.rst`).
-A third pass (`r07`, `runs/r07_third_pass.rst`) adds a global-route stage
-that repairs on global-route parasitics, and an ECO of flavour swaps that keeps
-the routed wires. It routed with no violation, and extracted it read setup
--21.1 ps at SS and hold -12.9 ps at FF; the ECO's flavour swaps took these to
-+5.2 and -5.1 ps in the flow's own timing.
+Since `r07`, not yet through a run: the ECO keeps every wire (`c225175`), and
+the global-route stage puts no slew buffer on the SRAMs' clock pins
+(`0426038`), which in `r07` clocked them up to 122 ps late and cost 72 minutes
+of hold repair. Earlier passes: `r05` (`runs/r05_first_full_pass.rst`) and
+`r06` (`runs/r06_second_pass.rst`).
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`) | sign-off `r05` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_max_latency_cycles`) | sign-off `r05` | met |
-| event to reseeded state | at most 280 cycles | 272 (`bench_max_reseed_cycles`) | sign-off `r05` | met |
-| bit-exact against the model | every run | 11 of 11 runs pass on RTL | sign-off `r05` | met |
-| coverage | 90% of lines and branches | 98.8% lines, 97.5% branches | sign-off `r05` | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | sign-off `r05` | met |
-| netlist simulation | every run on both netlists | 22 of 22 on the netlists of `e9d53f1` (synthesis and clock tree); `r05` netlists refused for split ports | `signoff --only gatesim` | met before routing |
-| setup at SS, OCV 5% | no negative slack | -201.9 ps (func), +600.9 ps (shift) | sign-off `r05` | miss |
-| hold at SS, TT, FF | no negative slack | -34.5 ps (func, FF), -192.0 ps (shift, SS) | sign-off `r05` | miss |
-| accumulate loops | close in one cycle at 1.0 GHz | +700.5 ps at SS, extracted | `make acc-loops` on `r05` | met |
-| clock-pin slew | 60 ps at TT | 170.3 ps, 123 of 18,033 pins over | sign-off `r05` | miss |
-| port-register skew | 5% of the period or 30 ps | 31.8 ps | sign-off `r05` | met |
-| SLVT share | at most 28% of cells | 0.16% (151 of 95,158) | `make slvt-share` on `r05` | met |
-| static IR drop | 3% per rail (block share 1.0%) | not measured: the check refused the split-port netlist | sign-off `r05` | open |
-| idle to full-load power | at most 15% | 6.25% on an older clock-tree netlist with estimated wires | `make power-ratio` (development run) | open on the final layout |
-| size | about 49,000 placed cells | 95,158 placed (locked limit 98,000) | sign-off `r05` | miss, pending |
-| die area (goal since freeze) | at most 36,667 um2 | 36,667 um2 | sign-off `r05` | met |
-| routing | no violation | 1 Metal Spacing at the `u_csnap` / `u_pmat` corner | sign-off `r05` | miss, fixed in `3d1a069` |
-| DRC, LVS | clean | DRC 0 on 77 of 384 windows; LVS pass (no device extraction in ASAP7) | sign-off `r05` | met |
-| equivalence, crossings | pass | pass | sign-off `r05` | met |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`) | sign-off `r07` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r07` | met |
+| event to reseeded state | at most 280 cycles | 272 (`bench_reseed_cycles`) | sign-off `r07` | met |
+| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | sign-off `r07` | met |
+| coverage | 90% of lines and branches | 98.8% lines, 97.5% branches (at the freeze) | sign-off `r07` passes | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% (at the freeze) | sign-off `r07` passes | met |
+| netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r07` | met |
+| setup at SS, OCV 5% | no negative slack | +5.2 ps (func) | sign-off `r07` | met |
+| hold at SS, TT, FF | no negative slack | -36.7 ps at FF, -29.0 ps at SS (func and shift, 88 endpoints at FF), with 187 nets open | sign-off `r07` | miss |
+| accumulate loops | close in one cycle at 1.0 GHz | +704.5 ps at SS, extracted | `make acc-loops` on `r07` | met |
+| clock-pin slew | 60 ps at TT | 68.3 ps, 6 of 18,332 pins over | sign-off `r07` | miss |
+| port-register skew | 50 ps at SS (sign-off) | 58.6 ps, 2 of 447 registers over | sign-off `r07` | miss |
+| SLVT share | at most 28% of cells | 0.33% (409 of 104,110) | `make slvt-share` on `r07` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.931% worst rail, fed at the M7/M8 crossings | sign-off `r07` and `make ir-share` | met |
+| idle to full-load power | at most 15% | 6.74% (1.647 against 24.437 mW, extracted, clock tree included) | `make power-ratio` on `r07` | met |
+| four-state reset | no control output unknown | 3 of 14 unknown (`scan_out[2:4]`), netlist with 187 open nets | `make gate-reset` on `r07` | miss |
+| scan flush | every chain flushes | 9 of 9 chains | `make scan-flush` on `r07` | met |
+| size | about 49,000 placed cells | 104,110 placed (locked limit 98,000) | `r07` | miss, pending |
+| die area (goal since freeze) | at most 36,667 um2 | 36,667 um2 (fixed outline) | sign-off `r07` | met |
+| routing | no violation, no open | 0 router violations; 187 nets open after the ECO | sign-off `r07` | miss, fixed in `c225175` |
+| DRC, LVS | clean | DRC pass; LVS 187 opens (the same nets) | sign-off `r07` | DRC met, LVS miss |
+| equivalence, crossings | pass | pass | sign-off `r07` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
@@ -102,9 +100,11 @@ signoff` because the sign-off constraints set no clock-path slew limit; the
 sign-off clocks check holds clock pins to 60 ps at TT. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-The back end takes about three hours at eight threads, two of them in
-detailed routing, and the router needs 36 GB, so only one routing run fits on
-this machine at a time. CI does not run it.
+The back end takes about five hours at eight threads (`r07`): 25 minutes to
+the clock tree, 85 minutes of global route and repair, and two and a half
+hours of detailed routing, whose router needs 37 GB, so only one routing run
+fits on this machine at a time. A whole sign-off run takes about 30 minutes at
+`-j 8`. CI does not run the back end.
 
 The test command is `make ci`; from an empty build it took about 22 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
