@@ -78,10 +78,10 @@ First review
      - sign-off run ``r05``: hold in ``shift`` missed by 192 ps at SS and
        122 ps at FF, all from ``scan_en``'s ``ahb_hclk`` delay into core-clock
        gates; the shift constraints now time ``scan_en`` against
-       ``core_clk`` alone. Sign-off run ``r07``: hold in ``shift`` at FF is
-       -36.7 ps, the same paths and figure as in ``func``
-       (``u_cache.snap_wdata_q`` into the snapshot write data), and no
-       ``scan_en`` path misses; listed under slack
+       ``core_clk`` alone. Sign-off run ``r07`` with the fixed ECO: hold in
+       ``shift`` at FF is -5.1 ps, the same paths and figure as in ``func``
+       (``u_snap2.wdata_q`` into the SRAM's write data), and no ``scan_en``
+       path misses; listed under slack
    * - 8
      - Macro pin registers and hold buffers were missing from the size
        estimate, and the central channel was too small.

@@ -180,6 +180,38 @@ layout of the ECO's first version (``runs/r07/signoff_console.txt``):
 - DRC passed, and so did equiv, crossings, coverage, mutants, bench, goals
   (die area 36,667 um2 at the fixed outline) and the rest.
 
+Sign-off with the fixed ECO
+---------------------------
+
+The ECO of ``c225175`` ran again on this pass's routed database, in a second
+clone at ``c225175`` that held copies of the pass's stages (``make signoff
+SIGNOFF_ARGS=--record -o`` on the tree, global-route and routing databases).
+It swapped 20 cells to faster flavours and 61 to slower ones, lost no wire,
+and read setup +1.0 ps at SS and hold -5.1 ps at FF. The sign-off run on it
+(``runs/r07/signoff_console_fixed_eco.txt``, recorded in ``runs/signoff.csv``):
+
+::
+
+    SIGNOFF FAIL fjord_pimc (not signed off): 19 passed; failed: gatesim, rtl,
+    routing, power, ir, record; open: slack, clocks, electrical
+
+- That clone held the pending rows of ``c225175``: gatesim, rtl, power, ir,
+  record and routing failed only on rows under which nothing failed, and all
+  of them are removed now. With the rows as they stand, the checks that fail
+  are slack, clocks and electrical, each with its row.
+- lvs, routing and parasitics pass: no net is open.
+- slack: setup +1.0 ps at SS. Hold -5.1 ps at FF in both modes, 14 endpoints,
+  37.6 ps in all, worst ``u_snap2.wdata_q[13]`` into
+  ``u_snap2.u_mem/wd_in[13]``. Hold at SS and TT is met.
+- clocks: port-register skew 58.7 ps at SS on 1 of 447 registers; clock-pin
+  slew 68.3 ps at TT on 6 pins.
+- electrical: 150 pins over 320 ps at SS, worst 930 ps into
+  ``u_lane0.product_carry_q[0]``, so the slew misses did not come from the
+  open nets.
+- The project reports of ``make signoff`` were still running on this
+  database when the record was written. The table below is from the first
+  sign-off's database.
+
 Project reports
 ---------------
 

@@ -85,15 +85,16 @@ clocks and says little. Overflow and DRC come with routing.
    * - ``r07_third_pass``
      - RTL ``487de2a``, flow ``85b4694`` to the tree, ``acf1d54`` for routing,
        ECO of ``16745a5``
-     - GDS and whole sign-off (``SIGNOFF FAIL``, 17 passed)
-     - +5.2 (SS, sign-off)
+     - GDS and whole sign-off (``SIGNOFF FAIL``, 17 passed); again with the
+       ECO of ``c225175`` (19 passed)
+     - +1.0 (SS, sign-off, fixed ECO)
      - 0
-     - -36.7 (FF, sign-off)
+     - -5.1 (FF, sign-off, fixed ECO)
      - 0
-     - 0 router violations; 187 nets opened by the ECO; DRC pass
+     - 0 router violations; no open with the fixed ECO; DRC pass
      - 104,110
      - 15,810 (cells only)
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r07`` (``signoff run ... --record`` through
-``make signoff``).
+figures of the sign-off run of ``r07`` with the fixed ECO (``signoff run ...
+--record`` through ``make signoff``).

@@ -9,11 +9,11 @@ fjord_pimc,core_area_um2,35827.6
 fjord_pimc,die_area_um2,36667
 fjord_pimc,excepted_endpoints,324
 fjord_pimc,exceptions,8
-fjord_pimc,hold_slack_ns,-0.036665
+fjord_pimc,hold_slack_ns,-0.005052
 fjord_pimc,max_delays_ns,1
 fjord_pimc,period_ns,1
-fjord_pimc,power_mw,44.8933
-fjord_pimc,setup_slack_ns,0.005166
+fjord_pimc,power_mw,44.9053
+fjord_pimc,setup_slack_ns,0.001009
 fjord_pimc,synth_cells,88025
 fjord_pimc,timed_endpoints,75159
-fjord_pimc,wire_length_um,803236
+fjord_pimc,wire_length_um,808366

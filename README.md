@@ -17,17 +17,20 @@ RTL of `487de2a`.
 
 **The design is not signed off.** The RTL is frozen at `487de2a`
 (`runs/rtl_freeze.rst`). The third pass (`r07`, `runs/r07_third_pass.rst`)
-went to GDS and a whole sign-off run in both modes: `SIGNOFF FAIL`, 17 checks
-passed, and every check that did not pass stands in `signoff/pending` with its
-figure. Setup is met (+5.2 ps at SS); hold (-36.7 ps at FF), two clock checks
-and slew miss; and the ECO's first version left 187 nets without wires, which
-fails routing, LVS and parasitics. The pass ran in a clone that started
+went to GDS and a whole sign-off run in both modes. The ECO's first version
+left 187 nets without wires; with its fix (`c225175`) run again on the same
+routed database, sign-off passed 19 checks. The checks that fail there are
+slack, clocks and electrical, each with its figure in `signoff/pending`.
+Setup is met (+1.0 ps at SS). Hold misses by 5.1 ps at FF on 14 endpoints.
+The clock checks miss on port skew (58.7 ps) and on clock-pin slew at 6 pins.
+150 pins exceed the 320 ps slew limit. The pass ran in clones that started
 empty, but not as one `make signoff`: it was started at `85b4694` and
-`acf1d54`, took the ECO of `16745a5` while it ran, and was started again at the
-ECO stage (the record says how). The table's figures come from that pass.
+`acf1d54`, took the ECO of `16745a5` while it ran, and was started again at
+the ECO stage, and the fixed ECO ran on copies of its stages (the record says
+how). The table's figures come from that pass.
 
-Since `r07`, not yet through a run: the ECO keeps every wire (`c225175`), and
-the global-route stage puts no slew buffer on the SRAMs' clock pins
+Since `r07`, not yet through a run: the global-route stage puts no slew
+buffer on the SRAMs' clock pins
 (`0426038`), which in `r07` clocked them up to 122 ps late and cost 72 minutes
 of hold repair. Earlier passes: `r05` (`runs/r05_first_full_pass.rst`) and
 `r06` (`runs/r06_second_pass.rst`).
@@ -41,20 +44,21 @@ of hold repair. Earlier passes: `r05` (`runs/r05_first_full_pass.rst`) and
 | coverage | 90% of lines and branches | 98.8% lines, 97.5% branches (at the freeze) | sign-off `r07` passes | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% (at the freeze) | sign-off `r07` passes | met |
 | netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r07` | met |
-| setup at SS, OCV 5% | no negative slack | +5.2 ps (func) | sign-off `r07` | met |
-| hold at SS, TT, FF | no negative slack | -36.7 ps at FF, -29.0 ps at SS (func and shift, 88 endpoints at FF), with 187 nets open | sign-off `r07` | miss |
+| setup at SS, OCV 5% | no negative slack | +1.0 ps (func) | sign-off `r07`, fixed ECO | met |
+| hold at SS, TT, FF | no negative slack | -5.1 ps at FF (func and shift, 14 endpoints); SS and TT met | sign-off `r07`, fixed ECO | miss |
 | accumulate loops | close in one cycle at 1.0 GHz | +704.5 ps at SS, extracted | `make acc-loops` on `r07` | met |
-| clock-pin slew | 60 ps at TT | 68.3 ps, 6 of 18,332 pins over | sign-off `r07` | miss |
-| port-register skew | 50 ps at SS (sign-off) | 58.6 ps, 2 of 447 registers over | sign-off `r07` | miss |
+| clock-pin slew | 60 ps at TT | 68.3 ps, 6 of 18,332 pins over | sign-off `r07`, fixed ECO | miss |
+| port-register skew | 50 ps at SS (sign-off) | 58.7 ps, 1 of 447 registers over | sign-off `r07`, fixed ECO | miss |
+| signal slew | 320 ps | 150 pins over at SS, worst 930 ps | sign-off `r07`, fixed ECO | miss |
 | SLVT share | at most 28% of cells | 0.33% (409 of 104,110) | `make slvt-share` on `r07` | met |
 | static IR drop | 3% per rail (block share 1.0%) | 0.931% worst rail, fed at the M7/M8 crossings | sign-off `r07` and `make ir-share` | met |
 | idle to full-load power | at most 15% | 6.74% (1.647 against 24.437 mW, extracted, clock tree included) | `make power-ratio` on `r07` | met |
-| four-state reset | no control output unknown | 3 of 14 unknown (`scan_out[2:4]`), netlist with 187 open nets | `make gate-reset` on `r07` | miss |
+| four-state reset | no control output unknown | 3 of 14 unknown (`scan_out[2:4]`), on the first ECO's netlist | `make gate-reset` on `r07` | miss |
 | scan flush | every chain flushes | 9 of 9 chains | `make scan-flush` on `r07` | met |
 | size | about 49,000 placed cells | 104,110 placed (locked limit 98,000) | `r07` | miss, pending |
 | die area (goal since freeze) | at most 36,667 um2 | 36,667 um2 (fixed outline) | sign-off `r07` | met |
-| routing | no violation, no open | 0 router violations; 187 nets open after the ECO | sign-off `r07` | miss, fixed in `c225175` |
-| DRC, LVS | clean | DRC pass; LVS 187 opens (the same nets) | sign-off `r07` | DRC met, LVS miss |
+| routing | no violation, no open | 0 router violations, no open net | sign-off `r07`, fixed ECO | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r07`, fixed ECO | met |
 | equivalence, crossings | pass | pass | sign-off `r07` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
