@@ -233,6 +233,38 @@ dict for {side buses} $sides {
   }
 }
 
+# TIE CELLS
+# Synthesis leaves one TIELO and one TIEHI for the whole netlist: in r07 the TIELO drove 109 D pins of
+# constant carry registers across the die at 930 ps of slew at SS, a net that repair_design leaves alone.
+# Each constant load gets a tie cell of its own, which placement then puts beside it.
+read_libraries SS
+set tie_count 0
+foreach {function port} {TIELO L TIEHI H} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match "${function}x*" $name] && $name ni $masters} {
+      lappend masters $name
+    }
+  }
+  foreach name $masters {
+    set lib_cell [lindex [get_lib_cells */$name] 0]
+    repair_tie_fanout [get_name [get_property $lib_cell library]]/$name/$port
+  }
+}
+set tie_fanout 0
+foreach inst [$block getInsts] {
+  if {![string match "TIE*" [[$inst getMaster] getName]]} continue
+  incr tie_count
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      set tie_fanout [expr {max($tie_fanout, $loads)}]
+    }
+  }
+}
+
 # REPORT
 set file [open $reports/floorplan.txt w]
 puts $file [format "die %.3f x %.3f um, core %.3f x %.3f um, %.1f um2" $die_width $die_height $width $height [expr {$width * $height}]]
@@ -245,6 +277,7 @@ dict for {role inst} $macros {
   puts $file [format "%-8s %-16s %-3s %8.3f %8.3f %8.3f %8.3f" $role [[$inst getMaster] getName] [$inst getOrient] \
     [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
+puts $file "tie cells $tie_count, largest tie fanout $tie_fanout"
 close $file
 
 write_db $build/2_floorplan.odb

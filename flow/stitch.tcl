@@ -188,8 +188,9 @@ dict for {clock count} $chains_of {
     }
     lappend chain_order {*}$members
 
-    # The scan output port is tied low in the netlist. Its driver is removed and a buffer from the
-    # last flop takes its place.
+    # The scan output port is tied low in the netlist. Its driver is removed and an AND of the last
+    # flop with scan_en takes its place, so that the port is low and known out of shift: in r07 the
+    # last flops of chains 2 to 4 hold no reset, and the ports stayed unknown after reset (gate-reset).
     set out [[port_bit scan_out $index] getNet]
     foreach iterm [$out getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -206,9 +207,10 @@ dict for {clock count} $chains_of {
         }
       }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_$::env(VT_BASE)] scan_out_buffer_$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
+    set gate [odb::dbInst_create $block [$db findMaster AND2x4_ASAP7_75t_$::env(VT_BASE)] scan_out_gate_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [$block findNet scan_en]
+    [$gate findITerm Y] connect $out
     puts $report [format "chain %d on %s: %d flops, from %s to %s" $index $clock [llength $members] \
       [[lindex $members 0] getName] [[lindex $members end] getName]]
   }

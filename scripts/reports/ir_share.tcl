@@ -123,8 +123,24 @@ if {![file readable $::env(SIGNOFF_CONFIG)]} {
 set stream [open $::env(SIGNOFF_CONFIG)]
 set config [read $stream]
 close $stream
+# The feed points may stand in a file that the configuration includes, so those files are read too.
+set files [list $::env(SIGNOFF_CONFIG)]
+if {[regexp -line {^\s*include\s*=\s*\[([^\]]*)\]} $config -> included]} {
+  foreach name [regexp -all -inline {"[^"]*"} $included] {
+    set name [string trim $name \"]
+    if {![file readable $name]} {
+      verdict 0 "cannot read $name, which $::env(SIGNOFF_CONFIG) includes"
+    }
+    set stream [open $name]
+    append config "\n" [read $stream]
+    close $stream
+    lappend files $name
+  }
+}
 if {![regexp -line {^\s*(sources\.\w+\s*=|\[power\.sources\])} $config]} {
-  report "note: $::env(SIGNOFF_CONFIG) names no IR feed points, so a run of it feeds each net over its whole M7 pins"
+  report "note: [join $files {, }] name no IR feed points, so a run of it feeds each net over its whole M7 pins"
+} else {
+  report "IR feed points named in [join $files {, }]"
 }
 
 if {[llength $failed]} {
