@@ -56,6 +56,18 @@ Halos and keep-outs
   first. The detailed placer treated the partial ones as hard and ran out of
   room in the pair channels (DPL-0036).
 
+Tie cells
+---------
+
+Synthesis leaves one ``TIELOx1`` and one ``TIEHIx1`` for the whole netlist.
+In ``r07`` the ``TIELO`` drove 109 D pins of constant carry registers across
+the die, at 930 ps of slew at SS, and the ``TIEHI`` 36 more at up to 457 ps:
+with the 1-load nets below, these were the 150 slew misses of sign-off's
+electrical check. ``repair_design`` leaves tie nets alone, so the floorplan
+stage runs ``repair_tie_fanout`` on each tie master, and placement puts each
+new tie cell beside its one load. On the ``r07`` synthesis netlist the stage
+writes 154 tie cells with a fanout of one (``reports/floorplan.txt``).
+
 Pins
 ----
 
@@ -88,6 +100,13 @@ branch and ordered in a serpentine over 10.8 um bands. A synchronizer's first
 stage is always followed by its second, so no chain ends on a first stage.
 With 17,444 flops the eight core chains hold about 2,200 flops each, over the
 plan's 1,500. That is listed as a miss.
+
+Each ``scan_out`` port is driven by an ``AND2x4`` of the chain's last flop
+and ``scan_en``, so that it is low, and known, out of shift. With a buffer
+there, the last flops of chains 2 to 4 in ``r07`` held no reset, and
+``make gate-reset`` found those three ports unknown after reset. The flow
+constraints time ``scan_en`` for hold only, and sign-off holds it by case
+analysis (0 in func, 1 in shift), so the gate adds no timed path.
 
 Placement
 ---------
@@ -123,9 +142,16 @@ Global route
   off the mean, setup from -193.1 to -125.3 ps at SS and hold from -135.2 to
   -60.0 ps at FF.
 - Clock pins whose slew is over 50 ps at SS get a ``BUFx8`` beside them, and
-  only the changed nets are routed again.
-- ``repair_design`` and ``repair_timing`` (setup margin 10 ps, hold 15 ps) then
-  work on global-route parasitics, and legalization moves are routed again
+  only the changed nets are routed again. Macro clock pins are left out
+  (``0426038``): ``repair_clock_slew`` places its buffer at the mean of its
+  loads' origins, which for an SRAM is its lower-left corner, and in ``r07``
+  those buffers clocked the SRAMs up to 122 ps late.
+- ``repair_design`` (slew and capacitance margins of 30% and 10%) and
+  ``repair_timing`` (setup margin 10 ps, hold 15 ps) then work on
+  global-route parasitics. In ``r07``, at a 10% slew margin, extracted slews
+  passed the 320 ps limit by up to 32% on nets of 57 to 122 um with one to
+  four loads, driven by ``BUFx2``, ``INVx1`` and ``SDFHx1``, so the margin is
+  now 30%. Legalization moves are routed again
   incrementally. In a trial on the ``r06`` tree, with the branch moves below
   still in, this reached +5.1 ps of setup at SS and +14.1 ps of hold at FF at
   global route, for 3,800 more cells.
@@ -181,6 +207,15 @@ ECO
   ``ECO_REROUTE = 1``. The router then routes the whole block again: in
   ``r06`` that reroute had 25,016 violations after its first iteration and
   was still in its second after 70 minutes.
+- A leaner trial on the ``r07`` ECO database changed only what needs new
+  wires for hold and slew: ``repair_design`` and ``repair_timing -hold``
+  (margin 10 ps) resized 8 cells and added 245 buffers in 93 seconds, and 511
+  nets lost their wires, with every other cell locked. The router's pin access
+  then took 9 minutes, and its first iteration walked the whole die: 10% of it
+  after 5.5 minutes, at 25 GB. The trial was stopped there, since it would
+  have met the next pass's detailed route in memory. An ECO with new cells
+  costs about a detailed route's first iteration on this block (an hour, at
+  least 25 GB), so the stage keeps to flavour swaps.
 
 Project reports
 ---------------
