@@ -6,6 +6,12 @@ create_clock -name ahb_hclk -period 10000 [get_ports ahb_hclk]
 # Shift holds the scan enable of every scan flop at 1 and leaves the clock gates' test pins to the port,
 # because the timer passes no clock edge through a gate whose test pin is tied to 1.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+# Each scan output is the AND of its chain's last flop with scan_en (flow/stitch.tcl), whose enable input
+# shift holds at 1 like the flops' SE pins; the netlists before the stitch have no such gate.
+set scan_out_gates [get_cells -quiet scan_out_gate_*]
+if {[llength $scan_out_gates]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_out_gates -filter "name == B"]
+}
 
 source constraints/fjord_pimc_common.sdc
 source /opt/signoff/sdc.tcl
