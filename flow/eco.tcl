@@ -135,7 +135,7 @@ proc repair_hold_by_flavour {hold_margin setup_margin rounds} {
         if {$master eq "" || [regexp {^(DHL|DLL|ICG)} $master]} continue
         set old [[$inst getMaster] getName]
         replace_cell [sta::find_instance $cell] $master
-        if {[get_property $pin slack_max] < $setup_margin} {
+        if {[get_property $pin slack_max] < $setup_margin || [net_slew $pin] > $::slew_limit} {
           replace_cell [sta::find_instance $cell] $old
           dict set refused $cell 1
           continue
@@ -146,6 +146,69 @@ proc repair_hold_by_flavour {hold_margin setup_margin rounds} {
     }
     incr swapped $count
     puts $::report "hold round $round: [llength $paths] endpoints under the margin, $count cells to a slower flavour"
+    flush $::report
+    if {!$count} break
+  }
+  return $swapped
+}
+
+# The worst slew on each net whose pins pass the limit, by the net's driving pin name. Slews are read at
+# the slowest loaded corner, on every pin of the net.
+proc slew_misses {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set net [get_net -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set name "[[sta::sta_to_db_inst [$driver instance]] getName]/[get_property $driver lib_pin_name]"
+      if {![dict exists $found $name] || [dict get $found $name] < $slew} {
+        dict set found $name $slew
+      }
+    }
+  }
+  return $found
+}
+
+# The worst slew on the net that a driving pin drives.
+proc net_slew {driver} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_net -of_objects $driver]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Swaps the driver of each net whose slew passes the limit to the next faster flavour, which drives about
+# 13% harder (BUFx2 at SS), and keeps the swap where the net's slew fell and hold at the driver stays over
+# its margin. Returns the number of cells swapped.
+proc repair_slew_by_flavour {limit hold_margin rounds} {
+  set swapped 0
+  set refused {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set misses [slew_misses $limit]
+    set count 0
+    dict for {name slew} $misses {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set cell [$inst getName]
+      if {[dict exists $refused $cell]} continue
+      set master [faster_master $inst]
+      if {$master eq "" || [regexp {^(DHL|DLL|ICG|TIE)} $master]} continue
+      set old [[$inst getMaster] getName]
+      replace_cell [sta::find_instance $cell] $master
+      if {[net_slew $pin] >= $slew || [get_property $pin slack_min] < $hold_margin} {
+        replace_cell [sta::find_instance $cell] $old
+        dict set refused $cell 1
+        continue
+      }
+      incr count
+    }
+    incr swapped $count
+    puts $::report "slew round $round: [dict size $misses] nets over [format %.0f $limit] ps, $count drivers to a faster flavour"
     flush $::report
     if {!$count} break
   }
@@ -166,6 +229,9 @@ set outlines [outlines]
 global_route -start_incremental
 set sped [repair_setup_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_ROUNDS)]
 puts $report "setup: $sped cells to a faster flavour"
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set sharpened [repair_slew_by_flavour $slew_limit $::env(ECO_HOLD_MARGIN) $::env(ECO_SLEW_ROUNDS)]
+puts $report "slew: $sharpened drivers to a faster flavour"
 set slowed [repair_hold_by_flavour $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_ROUNDS)]
 # The incremental router is left open: ending it reroutes the nets of every swapped cell, and in r07 that
 # took the detailed wires off 187 nets, which sign-off found open.

@@ -114,6 +114,9 @@ ECO_SLEW_BUFFER  = BUFx8
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN  = 10
 ECO_SLEW_MARGIN  = 10
+# Sign-off's slew limit (the kit's max_transition at SS), and the rounds of flavour swaps against it.
+ECO_SLEW_LIMIT   = 320
+ECO_SLEW_ROUNDS  = 3
 ECO_CAP_MARGIN   = 10
 ECO_HOLD_ROUNDS  = 20
 ECO_SETUP_ROUNDS = 20
