@@ -315,7 +315,9 @@ proc clock_of {flop} {
   return none
 }
 
-# The input pins that a net reaches through buffers and inverters, and the ports among them.
+# The input pins that a net reaches through buffers and inverters, and through the data input of a
+# scan-output gate (the AND with scan_en that the stitch puts before each scan_out), and the ports among
+# them.
 proc reached {net} {
   set pins {}
   set ports {}
@@ -328,7 +330,7 @@ proc reached {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
+      if {[is_buffer $inst] || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend pins $iterm
