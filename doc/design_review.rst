@@ -78,10 +78,10 @@ First review
      - sign-off run ``r05``: hold in ``shift`` missed by 192 ps at SS and
        122 ps at FF, all from ``scan_en``'s ``ahb_hclk`` delay into core-clock
        gates; the shift constraints now time ``scan_en`` against
-       ``core_clk`` alone. Sign-off run ``r07`` with the fixed ECO: hold in
-       ``shift`` at FF is -5.1 ps, the same paths and figure as in ``func``
-       (``u_snap2.wdata_q`` into the SRAM's write data), and no ``scan_en``
-       path misses; listed under slack
+       ``core_clk`` alone. Sign-off run ``r08`` (one ``make signoff`` from a
+       clean clone): hold in ``shift`` is met at SS, TT and FF (+1.8 ps at
+       FF, as in ``func``), and no ``scan_en`` path misses
+       (``runs/r08_fourth_pass.rst``)
    * - 8
      - Macro pin registers and hold buffers were missing from the size
        estimate, and the central channel was too small.
@@ -98,9 +98,10 @@ First review
        the top's M8 straps and leaves 2.0% to the top.
      - sign-off ``ir`` fed at the crossings only
        (``signoff/fjord_pimc.sources.toml``, 147 VDD and 154 VSS points) and
-       ``make ir-share``: in ``r07`` the ir check passed and the block's worst
-       drop is 0.931% of the supply, under its 1.0% share
-       (``runs/r07_third_pass.rst``)
+       ``make ir-share``: in ``r08`` the ir check passed, but the block's
+       worst drop on VDD is 1.047% of the supply (at a lane clock buffer in
+       the north-east corner), over its 1.0% share, and 0.562% on VSS;
+       listed as a miss (0.931% in ``r07``; ``runs/r08_fourth_pass.rst``)
    * - 10
      - The interpolation weight was 0/0 for an exact bin or two entries with
        one bin.
@@ -119,8 +120,8 @@ First review
      - Chains are recounted at the first synthesis.
      - ``runs/r02_first_placement.rst``: eight core chains of 2,168 flops
        (2,242 in ``r03`` and in the stitch report of ``r05``; 2,277 to 2,280
-       in the stitch report of ``r07``, ``runs/r07_third_pass.rst``), over
-       1,500, listed as a miss
+       in the stitch reports of ``r07`` and ``r08``,
+       ``runs/r08_fourth_pass.rst``), over 1,500, listed as a miss
 
 Second review
 -------------

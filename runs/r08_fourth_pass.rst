@@ -65,6 +65,18 @@ Stages
      - +14.5
      - worst 100.2 ps off
      - 99,279
+   * - detailed route, extracted
+     - 127 min, 37 GB at 8 threads
+     - -107.4
+     - +1.8
+     - worst 108.8 ps off
+     - 99,279
+   * - ECO, flavour swaps
+     - 1 min
+     - -19.4
+     - +1.8
+     - unchanged
+     - 99,279
 
 Floorplan and placement
 -----------------------
@@ -123,3 +135,74 @@ same placement read +516.0 ps in shift, and so did this pass's placement. On
 a netlist written from this pass's placement,
 ``make gate-reset`` passed (14 control outputs known after reset; in ``r07``
 ``scan_out[2:4]`` were not) and ``make scan-flush`` flushed all nine chains.
+
+Detailed route
+--------------
+
+- Detailed routing ended with no violation: 35,287 after the first
+  iteration, then 5,094, 3,398, 155, 13 and 0, in 2 hours 7 minutes at 8
+  threads (peak 37.1 GB).
+- Extracted, setup was -107.4 ps at SS and hold +1.8 ps at FF: hold is met
+  at every corner before any ECO, where ``r07`` had -12.9 ps.
+- The routed clock branches spread to 108.8 ps off the mean at SS (100.2 ps
+  at global route, 33.3 ps after the tree stage). The SRAMs' clock pins stood
+  35.2 to 11.9 ps before the mean. The port registers lay from -21.6 to
+  +83.3 ps off the registers' mean at SS (``u_rls.lambda_q[2]`` latest).
+
+ECO
+---
+
+The flavour swaps (ECO of ``c225175``, as committed at ``87fce84``) took 60
+seconds:
+
+::
+
+    setup round 0: 70 endpoints under the margin, 148 cells to a faster flavour
+    setup round 1: 6 endpoints under the margin, 8 cells to a faster flavour
+    setup round 2: 3 endpoints under the margin, 0 cells to a faster flavour
+    hold round 0: 0 endpoints under the margin, 0 cells to a slower flavour
+
+Setup went from -107.4 to -19.4 ps at SS with 156 swaps; three endpoints stay
+negative (-29.8 ps in all in the finish stage's functional timing), all from
+``u_rls.phase[2]`` into the RLS lane's operand registers. On the worst, the
+launching register's clock arrives at 547.7 ps and the capturing one's at
+445.8 ps: the 102 ps of routed clock skew is the cause, and every cell on
+the path was already SLVT. (The ECO report's total of -8,077.1 ps after the
+swaps disagrees with the three endpoints it lists and with the finish
+stage's -29.8 ps; it is not yet explained.)
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran ``signoff run
+signoff/fjord_pimc.toml -j 8 --record`` on the finished layout in 23 minutes
+(``runs/r08/signoff_console.txt``, recorded in ``runs/signoff.csv``):
+
+::
+
+    SIGNOFF FAIL fjord_pimc (not signed off): 24 passed; failed: electrical;
+    open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt,
+    levels, faults, record
+
+- electrical failed only on its pending row: nothing is over the slew,
+  capacitance or fanout limits any more (150 slew misses in ``r07``), so
+  the row is removed.
+- slack: setup -19.4 ps at SS in func, 3 of 37,407 endpoints, 29.8 ps in all,
+  worst ``u_rls.phase[2]`` into ``u_rls.u_lane.op_b_re[14]``, as the flow's
+  own timing read. Hold is met at every corner in both modes (+1.8 ps at FF;
+  -5.1 ps in ``r07``).
+- clocks: port-register skew 83.3 ps at SS against 50 ps on 5 of 441
+  registers (64.4 ps at TT, 53.3 ps at FF), latest ``u_rls.lambda_q[2]`` at
+  592.6 ps against a mean of 509.2 ps; clock-pin slew 86.8 ps at TT against
+  60 ps on 10 of 18,332 pins (``u_snap1.rdata[64]``).
+- Passed: placement, size, structure, grid, bench, crossings, equiv, design,
+  coverage, parasitics, corners, lvs, rtl, exceptions, constrained, sdc,
+  power (44.7 mW), ir, macros, gatesim, routing (no open, no violation), drc,
+  mutants and goals (die area 36,667 um2).
+
+The ECO of ``9f0032b``, which also swaps the drivers of nets over 288 ps of
+slew, ran on this pass's routed database in a second clone (``make finish``
+with ``-o`` on the earlier stages, then ``signoff run --only
+parasitics,slack,clocks,electrical`` into a folder of its own). Only two
+nets were over 288 ps in the flow's timing, and it swapped both drivers;
+sign-off read the same slack, clock and electrical figures as above.

@@ -95,6 +95,19 @@ clocks and says little. Overflow and DRC come with routing.
      - 104,110
      - 15,810 (cells only)
 
+   * - ``r08_fourth_pass``
+     - RTL ``487de2a``, flow ``87fce84``, one ``make signoff`` from a clean
+       clone
+     - GDS, whole sign-off (``SIGNOFF FAIL``, 24 passed; open: slack,
+       clocks), project reports and views
+     - -19.4 (SS, sign-off)
+     - -29.8
+     - +1.8 (FF, sign-off)
+     - 0
+     - 0 router violations; DRC pass
+     - 99,279
+     - 15,510 (cells only)
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r07`` with the fixed ECO (``signoff run ...
---record`` through ``make signoff``).
+figures of the sign-off run of ``r08`` (``signoff run ... --record`` through
+``make signoff``).
