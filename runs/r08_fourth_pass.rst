@@ -206,3 +206,37 @@ with ``-o`` on the earlier stages, then ``signoff run --only
 parasitics,slack,clocks,electrical`` into a folder of its own). Only two
 nets were over 288 ps in the flow's timing, and it swapped both drivers;
 sign-off read the same slack, clock and electrical figures as above.
+
+Project reports
+---------------
+
+``make signoff`` then ran the project's reports on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - ``slvt-share``
+     - PASS: 0.61% of 99,279 standard cells are SLVT
+   * - ``acc-loops``
+     - PASS: +707.3 ps at SS in func
+   * - ``ir-share``
+     - FAIL: VDD drops 7.327 mV, 1.047% of the 0.70 V supply, against the
+       block's 1.0% share, at ``clkbuf_4_15_0_u_lane0.acc_clk`` in the
+       north-east corner (232.47, 146.61 um); VSS 0.562%. The nearest VDD
+       feed point is 13.7 um away: the easternmost M7 VDD pin is at x =
+       225.18 um and the northernmost crossing at y = 135.0 um. The report
+       now names the included file that holds the 147 VDD and 154 VSS feed
+       points. In ``r07`` VDD read 0.931% at a flop of the same corner
+       (231.31, 152.01 um); why this pass draws more there has not been
+       looked into. Listed as a miss.
+   * - ``gate-reset``
+     - PASS: 14 of 14 control outputs known after reset, ``scan_out[0:8]``
+       low out of shift
+   * - ``scan-flush``
+     - PASS: 9 chains flushed (2,277 to 2,280 flops and 101), 2,536 shift
+       cycles
+   * - ``power-ratio``
+     - PASS: idle 1.636 mW against full 24.213 mW, 6.76%; the bench passed in
+       both runs on the netlist

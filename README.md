@@ -10,56 +10,50 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r07.png)
+![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r08.png)
 
-The picture is the routed layout of the third pass (`r07`), from the frozen
-RTL of `487de2a`.
+The picture is the routed layout of the fourth pass (`r08`), from the frozen
+RTL of `487de2a` and the flow of `87fce84`.
 
 **The design is not signed off.** The RTL is frozen at `487de2a`
-(`runs/rtl_freeze.rst`). The third pass (`r07`, `runs/r07_third_pass.rst`)
-went to GDS and a whole sign-off run in both modes. The ECO's first version
-left 187 nets without wires; with its fix (`c225175`) run again on the same
-routed database, sign-off passed 19 checks. The checks that fail there are
-slack, clocks and electrical, each with its figure in `signoff/pending`.
-Setup is met (+1.0 ps at SS). Hold misses by 5.1 ps at FF on 14 endpoints.
-The clock checks miss on port skew (58.7 ps) and on clock-pin slew at 6 pins.
-150 pins exceed the 320 ps slew limit. The pass ran in clones that started
-empty, but not as one `make signoff`: it was started at `85b4694` and
-`acf1d54`, took the ECO of `16745a5` while it ran, and was started again at
-the ECO stage, and the fixed ECO ran on copies of its stages (the record says
-how). The table's figures come from that pass.
-
-Since `r07`, not yet through a run: the global-route stage puts no slew
-buffer on the SRAMs' clock pins
-(`0426038`), which in `r07` clocked them up to 122 ps late and cost 72 minutes
-of hold repair. Earlier passes: `r05` (`runs/r05_first_full_pass.rst`) and
-`r06` (`runs/r06_second_pass.rst`).
+(`runs/rtl_freeze.rst`). The fourth pass (`r08`, `runs/r08_fourth_pass.rst`)
+is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of `87fce84`:
+every stage to GDS, the whole sign-off run in both modes, the project's
+reports, then `make views`. Sign-off passed 24 checks; slack and clocks fail,
+each with its figure in `signoff/pending` (electrical failed only on its
+stale pending row, which is now removed). Hold is met at every corner.
+Setup misses by 19.4 ps at SS on 3 endpoints, from 102 ps of routed clock
+skew. The clock checks miss on port-register skew (83.3 ps against 50) and
+on clock-pin slew at 10 pins (86.8 ps against 60 at TT). The block's IR drop
+on VDD is 1.047% of the supply against its 1.0% share. The table's figures
+come from that pass. Earlier passes: `r05`, `r06` and `r07`
+(`runs/runs.rst`).
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`) | sign-off `r07` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r07` | met |
-| event to reseeded state | at most 280 cycles | 272 (`bench_reseed_cycles`) | sign-off `r07` | met |
-| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | sign-off `r07` | met |
-| coverage | 90% of lines and branches | 98.8% lines, 97.5% branches (at the freeze) | sign-off `r07` passes | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% (at the freeze) | sign-off `r07` passes | met |
-| netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r07` | met |
-| setup at SS, OCV 5% | no negative slack | +1.0 ps (func) | sign-off `r07`, fixed ECO | met |
-| hold at SS, TT, FF | no negative slack | -5.1 ps at FF (func and shift, 14 endpoints); SS and TT met | sign-off `r07`, fixed ECO | miss |
-| accumulate loops | close in one cycle at 1.0 GHz | +704.5 ps at SS, extracted | `make acc-loops` on `r07` | met |
-| clock-pin slew | 60 ps at TT | 68.3 ps, 6 of 18,332 pins over | sign-off `r07`, fixed ECO | miss |
-| port-register skew | 50 ps at SS (sign-off) | 58.7 ps, 1 of 447 registers over | sign-off `r07`, fixed ECO | miss |
-| signal slew | 320 ps | 150 pins over at SS, worst 930 ps | sign-off `r07`, fixed ECO | miss |
-| SLVT share | at most 28% of cells | 0.33% (409 of 104,110) | `make slvt-share` on `r07` | met |
-| static IR drop | 3% per rail (block share 1.0%) | 0.931% worst rail, fed at the M7/M8 crossings | sign-off `r07` and `make ir-share` | met |
-| idle to full-load power | at most 15% | 6.74% (1.647 against 24.437 mW, extracted, clock tree included) | `make power-ratio` on `r07` | met |
-| four-state reset | no control output unknown | 3 of 14 unknown (`scan_out[2:4]`), on the first ECO's netlist | `make gate-reset` on `r07` | miss |
-| scan flush | every chain flushes | 9 of 9 chains | `make scan-flush` on `r07` | met |
-| size | about 49,000 placed cells | 104,110 placed (locked limit 98,000) | `r07` | miss, pending |
-| die area (goal since freeze) | at most 36,667 um2 | 36,667 um2 (fixed outline) | sign-off `r07` | met |
-| routing | no violation, no open | 0 router violations, no open net | sign-off `r07`, fixed ECO | met |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r07`, fixed ECO | met |
-| equivalence, crossings | pass | pass | sign-off `r07` | met |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`) | sign-off `r08` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r08` | met |
+| event to reseeded state | at most 280 cycles | 272 (`bench_reseed_cycles`) | sign-off `r08` | met |
+| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | sign-off `r08` | met |
+| coverage | 90% of lines and branches | 98.8% lines, 97.5% branches (at the freeze) | sign-off `r08` passes | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% (at the freeze) | sign-off `r08` passes | met |
+| netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r08` | met |
+| setup at SS, OCV 5% | no negative slack | -19.4 ps (func, 3 endpoints, 29.8 ps in all) | sign-off `r08` | miss |
+| hold at SS, TT, FF | no negative slack | +1.8 ps at FF, func and shift | sign-off `r08` | met |
+| accumulate loops | close in one cycle at 1.0 GHz | +707.3 ps at SS, extracted | `make acc-loops` on `r08` | met |
+| clock-pin slew | 60 ps at TT | 86.8 ps, 10 of 18,332 pins over | sign-off `r08` | miss |
+| port-register skew | 50 ps at SS (sign-off) | 83.3 ps, 5 of 441 registers over | sign-off `r08` | miss |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | none over | sign-off `r08` | met |
+| SLVT share | at most 28% of cells | 0.61% of 99,279 | `make slvt-share` on `r08` | met |
+| static IR drop | 3% per rail (block share 1.0%) | sign-off ir passes; the block's VDD drop is 1.047%, VSS 0.562%, fed at the M7/M8 crossings | sign-off `r08` and `make ir-share` | miss (share) |
+| idle to full-load power | at most 15% | 6.76% (1.636 against 24.213 mW, extracted, clock tree included) | `make power-ratio` on `r08` | met |
+| four-state reset | no control output unknown | 14 of 14 known | `make gate-reset` on `r08` | met |
+| scan flush | every chain flushes | 9 of 9 chains | `make scan-flush` on `r08` | met |
+| size | about 49,000 placed cells | 99,279 placed (locked limit 98,000) | `r08` | miss, pending |
+| die area (goal since freeze) | at most 36,667 um2 | 36,667 um2 (fixed outline) | sign-off `r08` | met |
+| routing | no violation, no open | 0 router violations, no open net | sign-off `r08` | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r08` | met |
+| equivalence, crossings | pass | pass | sign-off `r08` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
@@ -104,11 +98,12 @@ signoff` because the sign-off constraints set no clock-path slew limit; the
 sign-off clocks check holds clock pins to 60 ps at TT. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-The back end takes about five hours at eight threads (`r07`): 25 minutes to
-the clock tree, 85 minutes of global route and repair, and two and a half
+The back end takes about three and a half hours at eight threads (`r08`):
+30 minutes to the clock tree, 32 minutes of global route and repair, and two
 hours of detailed routing, whose router needs 37 GB, so only one routing run
-fits on this machine at a time. A whole sign-off run takes about 30 minutes at
-`-j 8`. CI does not run the back end.
+fits on this machine at a time. A whole sign-off run takes about 23 minutes
+at `-j 8`, and the project's reports about 15 more. CI does not run the back
+end.
 
 The test command is `make ci`; from an empty build it took about 22 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
