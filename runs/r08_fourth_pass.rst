@@ -240,3 +240,27 @@ Project reports
    * - ``power-ratio``
      - PASS: idle 1.636 mW against full 24.213 mW, 6.76%; the bench passed in
        both runs on the netlist
+
+Hand-off views
+--------------
+
+``make views`` ran in the same clone after the sign-off and wrote the LEF
+abstract, the Liberty timing views for SS and FF (each in an OpenROAD
+session with that corner alone), and the SDC of each mode, beside the GDS,
+netlist and SPEF of the finish stage; it took 4 minutes. The clock-to-output
+of ``cln_valid`` reads 736.9 ps at SS and 439.9 ps at FF at the smallest
+load, so the fast view does not carry the slow corner's delays.
+
+What stays open
+---------------
+
+- Setup, -19.4 ps at SS on three endpoints, and port-register skew, 83.3 ps,
+  both come from the routed clock tree: the branches spread 33.3 ps about
+  the mean after the tree stage, 100.2 ps after global-route repair and
+  108.8 ps after detailed routing. The metal-free ECO cannot move a branch.
+- Clock-pin slew, 86.8 ps at TT on 10 pins, worst at ``u_snap1.rdata[64]``,
+  a read-data register of an SRAM (in ``r07`` ``u_snap0.rdata[90]``); the
+  other nine pins were not read out.
+- The block's VDD drop, 1.047% against its 1.0% share.
+- Size (99,279 placed cells against about 49,000) and chain lengths (2,277
+  to 2,280 flops against 1,500), as before.
