@@ -257,7 +257,10 @@ What stays open
 - Setup, -19.4 ps at SS on three endpoints, and port-register skew, 83.3 ps,
   both come from the routed clock tree: the branches spread 33.3 ps about
   the mean after the tree stage, 100.2 ps after global-route repair and
-  108.8 ps after detailed routing. The metal-free ECO cannot move a branch.
+  108.8 ps after detailed routing. Most of the growth at global route came
+  with the 40 clock-pin slew buffers, which split 28 new branches off and
+  took the worst branch from 61.2 to 91.2 ps off the mean before any data
+  repair (``reports/groute.txt``). The metal-free ECO cannot move a branch.
 - Clock-pin slew, 86.8 ps at TT on 10 pins, worst at ``u_snap1.rdata[64]``,
   a read-data register of an SRAM (in ``r07`` ``u_snap0.rdata[90]``); the
   other nine pins were not read out.
