@@ -26,8 +26,10 @@ Setup misses by 19.4 ps at SS on 3 endpoints, from 102 ps of routed clock
 skew. The clock checks miss on port-register skew (83.3 ps against 50) and
 on clock-pin slew at 10 pins (86.8 ps against 60 at TT). The block's IR drop
 on VDD is 1.047% of the supply against its 1.0% share. The table's figures
-come from that pass. Earlier passes: `r05`, `r06` and `r07`
-(`runs/runs.rst`).
+come from that pass. Since `87fce84` the ECO also swaps the drivers of nets
+over 288 ps of slew (`9f0032b`); run on the routed database of `r08` it
+swapped two drivers and left every sign-off figure as it was. Earlier
+passes: `r05`, `r06` and `r07` (`runs/runs.rst`).
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
