@@ -55,7 +55,7 @@ $(GATE_BUILD)/netlist/netlist.v: $(GATE_BUILD)/netlist/top.v ;
 # RESET
 gate-reset: $(GATE_DESIGN) scripts/gate/reset_tb.sv
 	@mkdir -p $(GATE_BUILD)/reset $(REPORTS)
-	$(GATE_TIME) -o $(GATE_BUILD)/reset/compile.time iverilog -g2012 -s reset_tb -o $(GATE_BUILD)/reset/sim \
+	$(GATE_TIME) -o $(GATE_BUILD)/reset/compile.time iverilog -g2012 -s reset_tb -Preset_tb.CORE_CHAINS=$(SCAN_CORE_CHAINS) -Preset_tb.FABRIC_CHAINS=$(SCAN_FABRIC_CHAINS) -o $(GATE_BUILD)/reset/sim \
 	  scripts/gate/reset_tb.sv $(GATE_DESIGN) > $(GATE_BUILD)/reset/compile.log 2>&1 \
 	  || { tail -20 $(GATE_BUILD)/reset/compile.log; \
 	       echo "FAIL gate-reset: no simulation built" | tee $(REPORTS)/gate-reset.txt; exit 1; }
@@ -67,10 +67,11 @@ gate-reset: $(GATE_DESIGN) scripts/gate/reset_tb.sv
 	$(call gate_verdict,gate-reset,$(GATE_BUILD)/reset/sim.log)
 
 # SCAN FLUSH
+SCAN_PORTS = $(shell expr $(SCAN_CORE_CHAINS) + $(SCAN_FABRIC_CHAINS))
 # Chain lengths come from the stitch report, in chain order.
 $(GATE_BUILD)/flush/obj/flush_sim: $(GATE_DESIGN) scripts/gate/flush_tb.sv
 	@mkdir -p $(GATE_BUILD)/flush
-	$(GATE_TIME) -o $(GATE_BUILD)/flush/build.time $(VERILATOR) --top-module flush_tb -Mdir $(GATE_BUILD)/flush/obj \
+	$(GATE_TIME) -o $(GATE_BUILD)/flush/build.time $(VERILATOR) --top-module flush_tb -GCHAINS=$(SCAN_PORTS) -Mdir $(GATE_BUILD)/flush/obj \
 	  -o flush_sim scripts/gate/flush_tb.sv $(GATE_DESIGN) > $(GATE_BUILD)/flush/build.log 2>&1 \
 	  || { tail -20 $(GATE_BUILD)/flush/build.log; echo "FAIL scan-flush: no simulation built"; exit 1; }
 

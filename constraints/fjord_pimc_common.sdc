@@ -3,8 +3,10 @@ set core_inputs [get_ports {ref_a_valid ref_a_data* ref_b_valid ref_b_data* ul_v
 set core_outputs [get_ports {cln_valid cln_data* evt_done evt_hit}]
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set fabric_scan_inputs [get_ports {scan_in[12]}]
+set fabric_scan_outputs [get_ports {scan_out[12]}]
 set resets [get_ports {core_rst_n ahb_hresetn}]
 
 # UNCERTAINTY

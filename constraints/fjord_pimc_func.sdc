@@ -35,7 +35,7 @@ set_input_delay {*}$core -max 500 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 500 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$fabric -max 1250 [get_ports {scan_in[8]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$fabric -max 1250 [get_ports {scan_out[8]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$fabric -max 1250 $fabric_scan_inputs
+set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric -max 1250 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0 $fabric_scan_outputs

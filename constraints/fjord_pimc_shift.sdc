@@ -26,8 +26,8 @@ set_input_delay {*}$core -max 5000 [concat $core_inputs $core_scan_inputs [get_p
 set_input_delay {*}$core -min 0 [concat $core_inputs $core_scan_inputs [get_ports scan_en]]
 set_output_delay {*}$core -max 5000 [concat $core_outputs $core_scan_outputs]
 set_output_delay {*}$core -min 0 [concat $core_outputs $core_scan_outputs]
-set_input_delay {*}$fabric -max 5000 [concat $fabric_inputs [get_ports {scan_in[8]}]]
-set_input_delay {*}$fabric -min 0 [concat $fabric_inputs [get_ports {scan_in[8]}]]
-set_output_delay {*}$fabric -max 5000 [concat $fabric_outputs [get_ports {scan_out[8]}]]
-set_output_delay {*}$fabric -min 0 [concat $fabric_outputs [get_ports {scan_out[8]}]]
+set_input_delay {*}$fabric -max 5000 [concat $fabric_inputs $fabric_scan_inputs]
+set_input_delay {*}$fabric -min 0 [concat $fabric_inputs $fabric_scan_inputs]
+set_output_delay {*}$fabric -max 5000 [concat $fabric_outputs $fabric_scan_outputs]
+set_output_delay {*}$fabric -min 0 [concat $fabric_outputs $fabric_scan_outputs]
 

@@ -84,12 +84,22 @@ Power grid
   5.4 um. Over each macro a macro grid puts its own M5 pairs on the macro's M4
   rails and connects them to the core's M6.
 - M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, are the block's
-  supply pins. V6 arrays use a cut pitch of 0.34 x 0.08 um, because the deck
-  wants 45 nm between V6 cuts.
-- The top's M8 straps run east-west at a 21.6 um pitch and cross every M7 pin
-  of their net. We place them (in block coordinates) at y = 5.4 + 21.6k for
-  VDD and 16.2 + 21.6k for VSS. ``flow/pdn.tcl`` writes every crossing as an
-  IR feed point. The integration notes state this.
+  supply pins. The VDD straps are centred on the core, so that one stands
+  about 0.9 um inside the west and the east core edge, and each VSS strap lies
+  halfway between two VDD straps. V6 arrays use a cut pitch of 0.34 x 0.08 um,
+  because the deck wants 45 nm between V6 cuts.
+- The top's M8 straps run east-west, one VDD and one VSS every 10.8 um, and
+  cross every M7 pin of their net. The VDD straps are centred on the core's
+  height in the same way, and the VSS straps lie halfway between them.
+  ``flow/pdn.tcl`` writes every crossing as an IR feed point and the strap
+  positions in block coordinates to ``reports/top_straps.txt``, which the
+  integration notes quote.
+- In ``r08`` the M8 pitch was 21.6 um and the straps started at fixed
+  offsets. The last VDD strap on M7 stood 9 um from the east edge and the
+  northernmost VDD crossing 21.6 um below the north edge, and the block's
+  worst VDD drop, 1.047% of the supply against its 1.0% share, sat in that
+  corner, 13.7 um from the nearest feed point. With centred straps at half the
+  pitch no point of the core is more than about 7.6 um from a VDD feed point.
 
 Scan
 ----

@@ -97,12 +97,16 @@ holds I in [31:16] and Q in [15:0], Q1.15 each.
 - References: a pair is both valids high in one cycle, at least 8 cycles after
   the previous accepted pair. The uplink sample of pair ``n`` must arrive
   ``D - 3`` to ``D + 3`` cycles after that pair, with ``D = CTRL.PAIR_DELAY``.
-- Uplink: one sample at least ``NUM_COEF/2`` cycles after the previous one.
+- Uplink: one sample at least 8 cycles after the previous accepted one, at
+  every ``NUM_COEF``.
 - Cleaned output: ``cln_valid`` high for one cycle, 16 cycles after each
   accepted uplink sample. ``cln_data`` holds its value until the next
   ``cln_valid``.
 - Events: one cycle of ``evt_valid`` per event. ``evt_done`` and ``evt_hit`` are
-  one-cycle pulses.
+  one-cycle pulses. A hit ends with ``evt_done`` in cycle
+  ``E + NUM_COEF**2 + 16``, which is ``E + 160`` at 12 coefficients (``E + 212``
+  at 14, ``E + 272`` at 16). A miss ends in ``E + 4``, or with a running
+  recall as listed under requests that meet.
 
 Registers
 ---------
@@ -126,8 +130,8 @@ and completes within 16 ``ahb_hclk`` cycles.
    * - 0x000
      - ``ID``
      - RO
-     - 0x504901NN
-     - [31:16] 0x5049, [15:8] version 1, [7:0] ``NUM_COEF``
+     - 0x5049010C
+     - [31:16] 0x5049, [15:8] version 1, [7:0] ``NUM_COEF`` (0x0C at 12)
    * - 0x004
      - ``CTRL``
      - RW
@@ -208,7 +212,9 @@ and completes within 16 ``ahb_hclk`` cycles.
      - ``COEF[k]``
      - RO
      - 0
-     - active coefficient ``k`` (0 to ``NUM_COEF - 1``), I [31:16], Q [15:0]
+     - active coefficient ``k`` (0 to ``NUM_COEF - 1``), I [31:16], Q [15:0].
+       The window ends at 0x080 + 4 * ``NUM_COEF`` (0x0B0 at 12), and the
+       words from there to 0x0FC are not listed.
 
 Counters are 16 bits wide, stop at 0xFFFF and read as zero-extended words. A
 write of any value clears one. A counter event in the same cycle as the clear
@@ -228,7 +234,7 @@ Requests that meet
      - the earlier event is superseded: no effect, no ``evt_done``
    * - hit while a recall is running
      - the recall stops, the new one restarts ``P`` from entry 0 and ends at
-       its own ``E + 272``
+       its own ``E + NUM_COEF**2 + 16``
    * - miss while a recall is running
      - the recall completes, then the miss ends with ``evt_hit`` low in the
        recall's ``evt_done`` cycle
@@ -252,7 +258,7 @@ Requests that meet
    * - update release during a ramp
      - the release writes ``new`` in one pass period, and the blend step waits
        one pass
-   * - uplink sample closer than ``NUM_COEF/2`` cycles
+   * - uplink sample less than 8 cycles after the previous accepted one
      - dropped, counted in ``CNT_UL_DROP``, no cleaned output
    * - one reference valid alone
      - dropped, counted in ``CNT_REF_DROP``, ``STATUS.REF_ERR`` set, and the

@@ -14,9 +14,20 @@ core clock ``core_clk`` runs at 1.0 GHz and is closed at SS (0.63 V, 100 C). The
 AHB-Lite port runs on ``ahb_hclk`` at 400 MHz, asynchronous to the core. Ports
 and registers are given in the interface specification (``doc/interface.rst``).
 
-``NUM_COEF`` is set in ``pimc_pkg`` to 12, 14 or 16. A sample has
-``NTERM = NUM_COEF/2`` terms at each of two memory taps, and a pass over one
-sample takes ``NTERM`` cycles. The figures below are for 16 unless stated.
+``NUM_COEF`` is set in ``pimc_pkg`` to 12, and the RTL also works at 14 and
+16. A sample has ``NTERM = NUM_COEF/2`` terms at each of two memory taps, and a
+pass over one sample takes ``NTERM`` cycles (6 at 12). The figures below are
+for 12 unless stated.
+
+Sample interval
+---------------
+
+Accepted reference pairs and accepted uplink samples are at least 8 cycles
+apart at every ``NUM_COEF``. At 12 a pass takes 6 cycles, so the lanes idle 2
+of every 8. We keep 8 because the required throughput is one cleaned sample
+every 8 cycles (125 Msps). A 6-cycle interval would need a rescheduled basis
+unit with more multipliers and a deeper FIFO, and it would add nothing to that
+throughput.
 
 Number formats
 --------------
@@ -120,9 +131,9 @@ Pairing and passes
 ~~~~~~~~~~~~~~~~~~
 
 An uplink sample is accepted in a cycle ``u`` in which ``ul_valid`` is sampled
-high, at least ``NTERM`` cycles after the previous accepted sample. A sample
-that comes sooner is dropped and counted in ``CNT_UL_DROP``, and gives no
-cleaned output. Each accepted sample starts one pass.
+high, at least 8 cycles after the previous accepted sample. A sample that comes
+sooner is dropped and counted in ``CNT_UL_DROP``, and gives no cleaned output.
+Each accepted sample starts one pass.
 
 Sets are paired with uplink samples by their reference arrival time. The age of
 a set at the pass of sample ``u`` is ``u - r``. ``D`` is ``CTRL.PAIR_DELAY``
@@ -185,19 +196,22 @@ was accepted (cycle ``u + 16``).
      - 1
    * - complex multiply
      - 3
-   * - accumulate 8 terms
-     - 8
+   * - accumulate 6 terms
+     - 6
    * - lane sum, estimate rounding
      - 1
    * - subtract, saturate
      - 1
    * - output register
      - 1
+   * - delay stages
+     - 2
    * - total ``ul_valid`` to ``cln_valid``
      - 16 (requirement: at most 25)
 
-At ``NUM_COEF`` of 12 the accumulation is 6 cycles and the path is padded to
-the same 16 cycles, so the latency does not depend on ``NUM_COEF``.
+The delay stages pad the path to 16 cycles, so the latency does not depend on
+``NUM_COEF``. There is one stage at 14 and none at 16, where the accumulation
+takes 8 cycles.
 
 Coefficient bank and crossfade
 ------------------------------
@@ -295,7 +309,19 @@ The coefficient of ``w[k]`` is ``sat16(rne(w[k], 14))`` (Q2.14).
 
 After a core reset ``w`` is zero and ``P = 16 * I`` (diagonal I = ``2**24``),
 which the engine writes into the live P macro in 256 cycles
-(``STATUS.P_INIT_BUSY``).
+(``STATUS.P_INIT_BUSY``). The initialisation writes every word of the macro,
+so the words above the matrix read as zero.
+
+Layout of P
+~~~~~~~~~~~
+
+Entry ``(i, j)`` of ``P`` is word ``NUM_COEF*i + j`` of the live P macro, so
+the 144 entries at 12 take words 0 to 143. One function in ``pimc_pkg``
+(``p_word``) gives this word, and every access uses it: the initialisation,
+the ``pi = P x`` read, the update's reads and its writes of ``(i, j)`` and
+``(j, i)``, the engine's own save read and the recall's writes. The snapshot
+streams carry the entries in the same order, so entry ``k`` of a stream is
+word ``k``.
 
 Schedule
 ~~~~~~~~
@@ -316,29 +342,38 @@ cycle) and ``d``. Then:
    :header-rows: 1
 
    * - phase
-     - cycles at 16
+     - cycles
    * - capture (one pass)
-     - 8
+     - 6
    * - ``e = d - w^H x``
-     - 16
-   * - ``pi = P x`` (reads all 256 entries of P)
-     - 256
-   * - ``g = lambda + x^H pi``
-     - 16
-   * - reciprocal, three Newton steps
-     - 12 to 30
-   * - ``k``, ``w``
+     - 12
+   * - ``pi = P x`` (144 reads, one an entry)
+     - 144
+   * - ``g = lambda + x^H pi``, and the wait for its sum
+     - 19
+   * - normalisation, reciprocal with three Newton steps
+     - 62
+   * - ``k`` (two products an entry), and the wait for the last
      - 32
-   * - ``P`` update (136 reads, 256 writes)
-     - 392
-   * - pipeline fill, about 6 a phase
-     - 40
+   * - ``w``
+     - 12
+   * - ``P`` update (78 reads, 144 writes)
+     - 254
    * - total
-     - about 820 of the 960 before release
+     - 541 of the 960 before release
+
+These are the cycles of the bench's workload at 12. The ``pi`` read starts 4
+cycles before the end of the ``e`` phase, so its data arrives as the phase
+starts, and the ``P`` update starts after the last of the 144 reads.
 
 ``P`` is streamed from the live P macro through ping-pong buffers of eight
 entries: one buffer fills from the SRAM while the complex lane works on the
-other, and results go back in bursts. With no valid samples the engine waits,
+other, and results go back in bursts. The update covers the upper triangle,
+``NUM_COEF*(NUM_COEF+1)/2`` entries (78 at 12), in groups of eight taken row by
+row. The last group is partial (6 entries at 12, 1 at 14), and its buffer then
+works as a ring of that length, so the entries stand where a full group's
+would. A write burst writes each entry and then its mirror, except on the
+diagonal, so 78 reads give 144 writes. With no valid samples the engine waits,
 and its clocks stop.
 
 Coefficient cache
@@ -382,7 +417,7 @@ never stops a recall. So ``P`` is never left part recalled.
      - ``evt_done``
      - ``evt_hit``
    * - hit
-     - ``E + 272``
+     - ``E + 160`` (``E + NUM_COEF**2 + 16``)
      - 1
    * - miss, no recall running
      - ``E + 4``
@@ -413,17 +448,23 @@ Recall sequence
      - 4 to 8
    * - difference, 3-stage multiply, round and saturate, write register
      - 9 to 14
-   * - 256 writes into the live P macro, one a cycle
-     - 14 to 269
-   * - weights loaded into the RLS engine
-     - 270 to 271
+   * - 144 writes into the live P macro, one a cycle
+     - 14 to 157
+   * - last weight written into the RLS engine
+     - 157
    * - ``evt_done``
-     - 272 (requirement: at most 280)
+     - 160 (requirement: at most 280)
 
-The weights are interpolated in a second channel at the same time. A commit
-aborts any RLS update whose release would come after it, stops the engine's
-own ``P`` writes, and holds off captures until ``evt_done``. When the recall
-ends, the recalled weights replace ``w``, their coefficients become the
+The done cycle follows the last ``P`` write by three cycles at every
+``NUM_COEF``, so it is ``E + NUM_COEF**2 + 16``: 160 at 12, 212 at 14 and 272
+at 16. ``RECALL_DONE`` in ``pimc_pkg`` is derived this way. The weights are
+interpolated in a second channel at the same time, one weight every 12 cycles
+from ``E + 5``, and the last one lands in the same cycle as the last ``P``
+write at 12.
+
+A commit aborts any RLS update whose release would come after it, stops the
+engine's own ``P`` writes, and holds off captures until ``evt_done``. When the
+recall ends, the recalled weights replace ``w``, their coefficients become the
 pending recalled set of the bank, and ``CNT_RESEED`` counts it.
 
 Saves
@@ -435,6 +476,8 @@ and its tag is written. The entry gets the engine's ``P`` and ``w`` as they
 stand when the command is accepted, after every update captured before it. The
 copy is made from the next update's ``pi = P x`` read stream, in which entries
 ``2w`` and ``2w + 1`` form snapshot word ``w``, written every second cycle.
+The save sequencer counts the entries of the stream and completes on the
+last of the ``NUM_COEF**2`` (the 72nd snapshot word at 12).
 The weights are copied as that update starts, so ``P`` and ``w`` are the same
 state, and no update is skipped. If no update is captured within 1,100 cycles
 of the command, the engine reads ``P`` itself and holds off captures until
@@ -458,7 +501,7 @@ gated with their chip enable.
    * - ``u_pmat``
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - live ``P``, entry ``16*i + j`` at word ``16*i + j``
+     - live ``P``, entry ``(i, j)`` at word ``NUM_COEF*i + j``
    * - ``u_snap0`` to ``u_snap3``
      - ``fakeram_256x128``
      - 16.72 x 84.0
@@ -469,12 +512,13 @@ gated with their chip enable.
      - weight snapshots
 
 Entry ``e`` keeps its ``P`` in snapshot macro ``e/2`` at words
-``(e mod 2)*128 + w`` for ``w`` = 0 to 127, where bits [63:0] hold ``P``
-entry ``2w`` and bits [127:64] hold entry ``2w + 1``. Its weights are words
-``16e`` to ``16e + 15`` of ``u_csnap``. Any pair of entries can then be read at
-one ``P`` entry a cycle. The macros have no write mask and a typical view only,
-so timing through them is an estimate with a 10% derate. ``fakeram7_128x64``
-ships no model, so the project's own stands in ``rtl/models``.
+``(e mod 2)*128 + w`` for ``w`` = 0 to ``NUM_COEF**2/2 - 1`` (71 at 12), where
+bits [63:0] hold ``P`` word ``2w`` and bits [127:64] hold word ``2w + 1`` of
+the live layout. Its weights are words ``16e`` to ``16e + NUM_COEF - 1`` of
+``u_csnap``. Any pair of entries can then be read at one ``P`` entry a cycle.
+The macros have no write mask and a typical view only, so timing through them
+is an estimate with a 10% derate. ``fakeram7_128x64`` ships no model, so the
+project's own stands in ``rtl/models``.
 
 Clocks, resets and crossings
 ----------------------------
@@ -589,8 +633,8 @@ Units
    * - unit
      - function
    * - ``pimc_basis``
-     - reference pairing, event sequence, the eight terms on four to six shared
-       16x16 multipliers on a fixed schedule
+     - reference pairing, event sequence, the ``NTERM`` terms (six at 12) on
+       four shared 16x16 multipliers on a fixed schedule
    * - ``pimc_regressor``
      - two-entry FIFO with arrival stamps, taps 0 and 1, pass control, term
        buses and snoop bus

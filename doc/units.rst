@@ -46,9 +46,13 @@ Hierarchy
    * - ``u_csnap``
      - ``pimc_sram_128x64`` (``fakeram7_128x64``)
 
-Constants live in ``pimc_pkg``: ``NUM_COEF``, ``NTERM``, ``BASIS_LATENCY``
-(16), ``PASS_LATENCY`` (16), ``UPDATE_PERIOD`` (1024), ``RELEASE_DELAY``
-(960), ``SAVE_WAIT`` (1100), ``RECALL_DONE`` (272), ``MISS_DONE`` (4).
+Constants live in ``pimc_pkg``: ``NUM_COEF`` (12), ``NTERM`` (6),
+``P_ENTRIES`` (``NUM_COEF**2``, 144), ``BASIS_LATENCY`` (16), ``PASS_LATENCY``
+(16), ``SAMPLE_INTERVAL`` (8, also ``REF_SPACING`` and ``UL_SPACING``),
+``UPDATE_PERIOD`` (1024), ``RELEASE_DELAY`` (960), ``SAVE_WAIT`` (1100),
+``RECALL_FIRST_WRITE`` (14), ``RECALL_DONE`` (``P_ENTRIES + 16``, 160),
+``MISS_DONE`` (4). The package's function ``p_word(i, j)`` gives the word of
+``P`` entry ``(i, j)`` in the live P macro, ``NUM_COEF*i + j``.
 
 SRAM wrappers
 -------------
@@ -197,10 +201,11 @@ Cache and RLS engine
    * - ``rs_p_valid``, ``rs_p_addr``, ``rs_p_data``
      - out
      - recalled ``P`` entry, written to ``u_pmat`` in the same cycle, ahead
-       of anything else
+       of anything else. ``rs_p_addr`` is ``p_word(i, j)``, with the entries
+       in row order from ``E + 14`` to ``E + 157``
    * - ``rs_w_valid``, ``rs_w_index``, ``rs_w_data``
      - out
-     - recalled weight ``k`` (64 bits), all 16 before ``rs_done``
+     - recalled weight ``k`` (64 bits), all ``NUM_COEF`` before ``rs_done``
    * - ``rs_done``
      - out
      - pulse in the recall's ``evt_done`` cycle: load the weights, raise the
@@ -210,10 +215,12 @@ Cache and RLS engine
      - high from a save's acceptance until its data is in, or it is aborted
    * - ``save_w_valid``, ``save_w_index``, ``save_w_data``
      - in
-     - the 16 weights of the saved state
-   * - ``save_p_valid``, ``save_p_addr``, ``save_p_data``
+     - the ``NUM_COEF`` weights of the saved state
+   * - ``save_p_valid``, ``save_p_data``
      - in
-     - ``P`` entries 0 to 255 in order, at most one a cycle
+     - the ``NUM_COEF**2`` entries of ``P`` in word order from word 0, at most
+       one a cycle. The cache counts them, and the save completes with the
+       last
    * - ``p_init_busy``, ``rls_busy``
      - in
      - status, also to the registers

@@ -211,6 +211,62 @@ proc repair_clock_slew {limit {skip_macros 0}} {
   return $added
 }
 
+# A clock net whose register pins are slow at the slowest loaded corner is split in two along its longer
+# side: a copy of its driver, on the same input nets, takes the half of the loads further from the
+# driver and stands at their centre. Both halves keep the number of stages, so the split shortens the
+# slow wire without the 20 to 30 ps that a buffer in series adds to only some registers of a branch. The
+# macros' clock pins and nets with fewer than four loads are left alone. Returns the number of copies.
+proc split_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![sta::is_clock $pin]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_buffer $inst] || [is_gate $inst]} continue
+    dict set slow [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  set copies 0
+  foreach name [dict keys $slow] {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    set loads [loads_of $net]
+    if {$driver eq "" || [llength $loads] < 4 || !([is_buffer $driver] || [is_gate $driver])} continue
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set origin [lindex [$driver getLocation] $axis]
+    set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $origin)}] }]]
+    set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
+    set index 0
+    while {[$block findInst "clksplit_${index}_[$driver getName]"] ne "NULL" || [$block findNet "clksplit_${index}_$name"] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_${index}_[$driver getName]"]
+    set output [odb::dbNet_create $block "clksplit_${index}_$name"]
+    $output setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      set term [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm $term] connect $output
+      } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $term] connect [$iterm getNet]
+      }
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set cx [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]])}]
+    set cy [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]])}]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  return $copies
+}
+
 # Registers that a port launches or captures, as clock pins. The scan enable reaches every flop and is
 # left out, and so are the clocks and the clock gates.
 proc port_registers {} {

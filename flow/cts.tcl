@@ -42,10 +42,23 @@ foreach inst [dict values [find_macros]] {
   replace_cell [sta::find_instance [$gate getName]] $::env(CTS_MACRO_GATE)$flavour
 }
 
-# BRANCH BALANCE
-# Clock nets carry wire parasitics only while the clocks are propagated.
+# SLOW LEAVES
+# The builder's leaf nets can run 50 to 110 um where a unit's registers are spread, and their far pins
+# then pass the clock-pin slew limit. Such nets are split here, ahead of the balance, so that no buffer
+# needs to be added to the tree after it. The limit sits below sign-off's because the routed wires
+# come out longer than the estimate.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+for {set round 0} {$round < $::env(CTS_SPLIT_ROUNDS)} {incr round} {
+  set split [split_clock_nets $::env(CTS_CLOCK_SLEW)]
+  puts $report "slow leaves round $round: $split nets split"
+  if {!$split} break
+  global_connect
+  estimate_parasitics -placement
+}
+elapsed {slow leaves}
+
+# BRANCH BALANCE
 report_clock_balance $report $::env(CTS_CORNERS)
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set moved [balance_branches]

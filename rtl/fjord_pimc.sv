@@ -41,9 +41,9 @@ module fjord_pimc
   // SCAN
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]  scan_in,
+  input  logic [12:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [8:0]  scan_out
+  output logic [12:0] scan_out
 );
 
   // RESETS
@@ -103,7 +103,6 @@ module fjord_pimc
   logic [3:0]            save_w_index;
   logic [63:0]           save_w_data;
   logic                  save_p_valid;
-  logic [7:0]            save_p_addr;
   logic [63:0]           save_p_data;
   logic                  p_init_busy;
   logic                  rls_busy;
@@ -310,7 +309,6 @@ module fjord_pimc
     .save_w_index(save_w_index),
     .save_w_data (save_w_data),
     .save_p_valid(save_p_valid),
-    .save_p_addr (save_p_addr),
     .save_p_data (save_p_data),
     .pmat_req    (pmat_req),
     .pmat_we     (pmat_we),
@@ -371,7 +369,6 @@ module fjord_pimc
     .save_w_index(save_w_index),
     .save_w_data (save_w_data),
     .save_p_valid(save_p_valid),
-    .save_p_addr (save_p_addr),
     .save_p_data (save_p_data),
     .p_init_busy (p_init_busy),
     .snap_req    (snap_req),

@@ -38,7 +38,6 @@ module pimc_cache (
   input  logic [3:0]   save_w_index,
   input  logic [63:0]  save_w_data,
   input  logic         save_p_valid,
-  input  logic [7:0]   save_p_addr,
   input  logic [63:0]  save_p_data,
   input  logic         p_init_busy,     // unused, every tag is invalid while it is high
 
@@ -305,7 +304,6 @@ module pimc_cache (
     .save_w_index(save_w_index),
     .save_w_data(save_w_data),
     .save_p_valid(save_p_valid),
-    .save_p_addr(save_p_addr),
     .save_p_data(save_p_data),
     .active(save_active),
     .complete(save_complete),

@@ -26,8 +26,7 @@ module pimc_cache_recall
   output logic [63:0]  rs_w_data
 );
 
-  localparam int P_ENTRIES = NUM_COEF * NUM_COEF;
-  localparam int P_FIRST = 10;                  // first P write in E + 14
+  localparam int P_FIRST = RECALL_FIRST_WRITE - 4;
   localparam int LAST_COUNT = RECALL_DONE - 5;  // done follows in E + RECALL_DONE
   localparam int WEIGHT_SLOT = 12;
 
@@ -182,21 +181,40 @@ module pimc_cache_recall
 
   assign rs_p_data = {result_i, result_q};
 
+  // P WRITES
+  logic       p_write_next;
+  logic [3:0] write_row;
+  logic [3:0] write_col;
+
+  assign p_write_next = ~commit & running & (count_plus >= 9'(P_FIRST)) & (count_plus < 9'(P_FIRST + P_ENTRIES));
+
   always_ff @(posedge clk) begin
     if (rst)
       rs_p_valid <= 1'b0;
     else
-      rs_p_valid <= ~commit & running & (count_plus >= 9'(P_FIRST)) & (count_plus < 9'(P_FIRST + P_ENTRIES));
+      rs_p_valid <= p_write_next;
   end
 
   always_ff @(posedge clk) begin
-    rs_p_addr <= 8'(count_plus - 9'(P_FIRST));
+    if (commit) begin
+      write_row <= 4'd0;
+      write_col <= 4'd0;
+    end else if (p_write_next) begin
+      write_col <= (write_col == 4'(NUM_COEF - 1)) ? 4'd0 : write_col + 4'd1;
+      if (write_col == 4'(NUM_COEF - 1))
+        write_row <= write_row + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rs_p_addr <= p_word(write_row, write_col);
   end
 
   // WEIGHT SLOTS
   // Weight k owns slot cycles 0 to 11 from count 12k + 1. Its lo is read in slot cycle 0 and captured
   // in 3, its hi is read in 1, and the channel starts on the I operands in 4 and on Q in 10. The slot
-  // cycle 11 ahead of the first slot waits for alpha.
+  // cycle 11 ahead of the first slot waits for alpha. That slot cycle counts as weight 15, so that the step
+  // wraps it to weight 0 at every NUM_COEF.
   logic       weight_running;
   logic [3:0] slot;
   logic [3:0] weight;
@@ -212,7 +230,7 @@ module pimc_cache_recall
   assign weight_plus = (slot == 4'(WEIGHT_SLOT - 1)) ? weight + 4'd1 : weight;
   assign weight_running_next = commit | (weight_running & ~weight_last);
   assign slot_next = commit ? 4'(WEIGHT_SLOT - 1) : slot_plus;
-  assign weight_next = commit ? 4'(NUM_COEF - 1) : weight_plus;
+  assign weight_next = commit ? 4'hf : weight_plus;
 
   always_ff @(posedge clk) begin
     if (rst) begin

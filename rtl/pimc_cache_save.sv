@@ -11,7 +11,6 @@ module pimc_cache_save
   input  logic [3:0]   save_w_index,
   input  logic [63:0]  save_w_data,
   input  logic         save_p_valid,
-  input  logic [7:0]   save_p_addr,
   input  logic [63:0]  save_p_data,
   output logic         active,
   output logic         complete,
@@ -26,13 +25,21 @@ module pimc_cache_save
   output logic [63:0]  weight_write_data
 );
 
-  localparam int P_ENTRIES = NUM_COEF * NUM_COEF;
+  // The P stream carries every entry in word order from entry 0, so its position is counted here.
+  logic [7:0] p_count;
+
+  always_ff @(posedge clk) begin
+    if (start)
+      p_count <= 8'd0;
+    else if (active & save_p_valid)
+      p_count <= p_count + 8'd1;
+  end
 
   // Even P entries wait here for their odd neighbour, which completes the snapshot word.
   logic [63:0] even_entry;
 
   always_ff @(posedge clk) begin
-    if (save_p_valid & ~save_p_addr[0])
+    if (save_p_valid & ~p_count[0])
       even_entry <= save_p_data;
   end
 
@@ -42,10 +49,10 @@ module pimc_cache_save
   end
 
   // WRITES
-  assign write_req = active & save_p_valid & save_p_addr[0];
+  assign write_req = active & save_p_valid & p_count[0];
   assign write_macro = entry[2:1];
   assign write_bank = entry[0];
-  assign write_word = save_p_addr[7:1];
+  assign write_word = p_count[7:1];
   assign write_data = {save_p_data, even_entry};
 
   assign weight_write_req = active & save_w_valid;
@@ -53,7 +60,7 @@ module pimc_cache_save
   assign weight_write_data = save_w_data;
 
   // COMPLETION
-  assign complete = write_req & (save_p_addr == 8'(P_ENTRIES - 1)) & ~abort;
+  assign complete = write_req & (p_count == 8'(P_ENTRIES - 1)) & ~abort;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -166,19 +166,29 @@ module pimc_output
   if (PAD == 0) begin : g_direct
     assign cln_data = result;
   end else begin : g_pad
-    logic [31:0] delay [PAD];
+    logic [PAD-1:0][31:0] delay;
 
     for (genvar s = 0; s < PAD; s++) begin : g_stage
       logic stage_clk;
+      logic [31:0] stage_in;
+      logic [31:0] value;
+
+      if (s == 0) begin : g_first
+        assign stage_in = result;
+      end else begin : g_next
+        assign stage_in = delay[s-1];
+      end
 
       pimc_clock_gate u_gate (.clk(gclk), .enable(rst | p[SUM_CYCLE+3+s]), .test_enable(scan_en), .gclk(stage_clk));
 
       always_ff @(posedge stage_clk) begin
         if (rst)
-          delay[s] <= '0;
+          value <= '0;
         else
-          delay[s] <= s == 0 ? result : delay[s-1];
+          value <= stage_in;
       end
+
+      assign delay[s] = value;
     end
 
     assign cln_data = delay[PAD-1];

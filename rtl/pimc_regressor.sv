@@ -145,7 +145,7 @@ module pimc_regressor
       tap0_valid <= 1'b0;
     end else begin
       if (accept)
-        ul_gap <= 3'(NTERM - 1);
+        ul_gap <= 3'(UL_SPACING - 1);
       else if (!ul_ready)
         ul_gap <= ul_gap - 3'd1;
       entry_valid <= step.valid;

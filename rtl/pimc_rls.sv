@@ -38,7 +38,6 @@ module pimc_rls
   output logic [3:0]  save_w_index,
   output logic [63:0] save_w_data,
   output logic        save_p_valid,
-  output logic [7:0]  save_p_addr,
   output logic [63:0] save_p_data,
 
   // LIVE P MACRO
@@ -60,8 +59,9 @@ module pimc_rls
   localparam int N = NUM_COEF;
   localparam int NT = NTERM;
   localparam int LAST = N - 1;
-  localparam int ENTRIES = N * (N + 1) / 2;
-  localparam int GROUPS = ENTRIES / 8;
+  localparam int ENTRIES = N * (N + 1) / 2;     // upper triangle
+  localparam int GROUPS = (ENTRIES + 7) / 8;
+  localparam int LAST_GROUP_SIZE = ENTRIES - 8 * (GROUPS - 1);
 
   localparam logic [3:0] TAG_E = 4'd0;
   localparam logic [3:0] TAG_PI = 4'd1;
@@ -254,65 +254,108 @@ module pimc_rls
   logic [31:0] pass_d_q;
   logic        hold_scale;
 
+  phase_t phase_next;
+
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      PH_IDLE: begin
+        if (capture)
+          phase_next = PH_SNOOP;
+      end
+      PH_SNOOP: begin
+        if (snoop_last)
+          phase_next = PH_E;
+      end
+      PH_E: begin
+        if (op_j == 4'(LAST))
+          phase_next = PH_PI;
+      end
+      PH_PI: begin
+        if (pi_op && op_i == 4'(LAST) && op_j == 4'(LAST))
+          phase_next = PH_G;
+      end
+      PH_G: begin
+        if (op_j == 4'(LAST))
+          phase_next = PH_GWAIT;
+      end
+      PH_GWAIT: begin
+        if (g_ready)
+          phase_next = PH_NORM;
+      end
+      PH_NORM: begin
+        phase_next = PH_SCALE;
+      end
+      PH_SCALE: begin
+        phase_next = PH_NEWTON;
+      end
+      PH_NEWTON: begin
+        if (!newton_wait && newton_step == 3'd6)
+          phase_next = PH_K;
+      end
+      PH_K: begin
+        if (op_pass && op_j == 4'(LAST))
+          phase_next = PH_KWAIT;
+      end
+      PH_KWAIT: begin
+        if (k_push_count == 5'(N))
+          phase_next = PH_W;
+      end
+      PH_W: begin
+        if (op_j == 4'(LAST))
+          phase_next = PH_P;
+      end
+      PH_P: begin
+        if (pu_wg == 5'(GROUPS))
+          phase_next = PH_IDLE;
+      end
+      default: begin
+        phase_next = PH_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || abort)
+      phase <= PH_IDLE;
+    else
+      phase <= phase_next;
+  end
+
+  // LANE OPERAND SELECTS
+  // The operand muxes of the lane take one-hot selects decoded from the next phase, so the phase register
+  // itself does not fan out into the 100-odd operand bits.
+  logic sel_a_weight;         // E
+  logic sel_a_pmat;           // PI
+  logic sel_a_pi;             // G and K
+  logic sel_a_recip;          // NEWTON
+  logic sel_a_gain;           // W and P
+  logic sel_b_x;              // E, PI and G
+  logic sel_b_recip;          // NEWTON and K
+  logic sel_b_error;          // W
+  logic sel_b_pi;             // P, also the pi index from the update counters
+
   always_ff @(posedge gclk) begin
     if (rst || abort) begin
-      phase <= PH_IDLE;
+      sel_a_weight <= 1'b0;
+      sel_a_pmat <= 1'b0;
+      sel_a_pi <= 1'b0;
+      sel_a_recip <= 1'b0;
+      sel_a_gain <= 1'b0;
+      sel_b_x <= 1'b0;
+      sel_b_recip <= 1'b0;
+      sel_b_error <= 1'b0;
+      sel_b_pi <= 1'b0;
     end else begin
-      case (phase)
-        PH_IDLE: begin
-          if (capture)
-            phase <= PH_SNOOP;
-        end
-        PH_SNOOP: begin
-          if (snoop_last)
-            phase <= PH_E;
-        end
-        PH_E: begin
-          if (op_j == 4'(LAST))
-            phase <= PH_PI;
-        end
-        PH_PI: begin
-          if (pi_op && op_i == 4'(LAST) && op_j == 4'(LAST))
-            phase <= PH_G;
-        end
-        PH_G: begin
-          if (op_j == 4'(LAST))
-            phase <= PH_GWAIT;
-        end
-        PH_GWAIT: begin
-          if (g_ready)
-            phase <= PH_NORM;
-        end
-        PH_NORM: begin
-          phase <= PH_SCALE;
-        end
-        PH_SCALE: begin
-          phase <= PH_NEWTON;
-        end
-        PH_NEWTON: begin
-          if (!newton_wait && newton_step == 3'd6)
-            phase <= PH_K;
-        end
-        PH_K: begin
-          if (op_pass && op_j == 4'(LAST))
-            phase <= PH_KWAIT;
-        end
-        PH_KWAIT: begin
-          if (k_push_count == 5'(N))
-            phase <= PH_W;
-        end
-        PH_W: begin
-          if (op_j == 4'(LAST))
-            phase <= PH_P;
-        end
-        PH_P: begin
-          if (pu_wg == 5'(GROUPS))
-            phase <= PH_IDLE;
-        end
-        default: begin
-          phase <= PH_IDLE;
-        end
-      endcase
+      sel_a_weight <= (phase_next == PH_E);
+      sel_a_pmat <= (phase_next == PH_PI);
+      sel_a_pi <= (phase_next == PH_G) | (phase_next == PH_K);
+      sel_a_recip <= (phase_next == PH_NEWTON);
+      sel_a_gain <= (phase_next == PH_W) | (phase_next == PH_P);
+      sel_b_x <= (phase_next == PH_E) | (phase_next == PH_PI) | (phase_next == PH_G);
+      sel_b_recip <= (phase_next == PH_NEWTON) | (phase_next == PH_K);
+      sel_b_error <= (phase_next == PH_W);
+      sel_b_pi <= (phase_next == PH_P);
     end
   end
 
@@ -422,6 +465,7 @@ module pimc_rls
   save_t               sv_state;
   logic [8:0]          sv_count;
   logic [7:0]          pmat_init_count;
+  logic                init_diag;
 
   assign w_align = (phase == PH_IDLE) & ~narrow_active & (sv_state == SV_IDLE);
   assign even_rotate = ((phase == PH_E) & ~op_j[0]) | ((sv_state == SV_W) & ~sv_count[0]) | narrow_active | (w_align & (even_offset != 3'd0));
@@ -616,14 +660,32 @@ module pimc_rls
   logic [63:0] w_head;
 
   assign w_head = op_j[0] ? w_odd[0] : w_even[0];
-  assign pi_read_index = (phase == PH_P) ? ln_j : op_j;
+  assign pi_read_index = sel_b_pi ? ln_j : op_j;
 
+  // operands
+  logic [31:0] recip_a;
+  logic [16:0] recip_b;
+  logic [16:0] pi_b_re;
+  logic [16:0] pi_b_im;
+
+  assign recip_a = newton_step[0] ? 32'($signed(recip_u)) : {8'd0, recip_m};
+  assign recip_b = window_part({8'd0, recip_y}, op_pass);
+  assign pi_b_re = window_part(pi_read[63:32], ln_pass);
+  assign pi_b_im = window_part(pi_read[31:0], ln_pass);
+
+  assign issue_a_re = ({32{sel_a_weight}} & w_head[63:32]) | ({32{sel_a_pmat}} & pmat_rdata[63:32])
+                    | ({32{sel_a_pi}} & pi_read[63:32]) | ({32{sel_a_recip}} & recip_a)
+                    | ({32{sel_a_gain}} & k_ring[0][63:32]);
+  assign issue_a_im = ({32{sel_a_weight}} & w_head[31:0]) | ({32{sel_a_pmat}} & pmat_rdata[31:0])
+                    | ({32{sel_a_pi}} & pi_read[31:0]) | ({32{sel_a_gain}} & k_ring[0][31:0]);
+  assign issue_b_re = ({17{sel_b_x}} & window_short(x_ring[0][31:16])) | ({17{sel_b_recip}} & recip_b)
+                    | ({17{sel_b_error}} & window_short(e_re)) | ({17{sel_b_pi}} & pi_b_re);
+  assign issue_b_im = ({17{sel_b_x}} & window_short(x_ring[0][15:0])) | ({17{sel_b_error}} & window_short(e_im))
+                    | ({17{sel_b_pi}} & pi_b_im);
+
+  // controls
   always_comb begin
     issue_valid = 1'b0;
-    issue_a_re = '0;
-    issue_a_im = '0;
-    issue_b_re = '0;
-    issue_b_im = '0;
     issue_neg_qq = 1'b0;
     issue_neg_iq = 1'b0;
     issue_neg_qi = 1'b0;
@@ -636,10 +698,6 @@ module pimc_rls
       // conj(w) x
       PH_E: begin
         issue_valid = 1'b1;
-        issue_a_re = w_head[63:32];
-        issue_a_im = w_head[31:0];
-        issue_b_re = window_short(x_ring[0][31:16]);
-        issue_b_im = window_short(x_ring[0][15:0]);
         issue_neg_qi = 1'b1;
         issue_first = (op_j == 4'd0);
         issue_last = (op_j == 4'(LAST));
@@ -648,10 +706,6 @@ module pimc_rls
       // P x
       PH_PI: begin
         issue_valid = pi_op;
-        issue_a_re = pmat_rdata[63:32];
-        issue_a_im = pmat_rdata[31:0];
-        issue_b_re = window_short(x_ring[0][31:16]);
-        issue_b_im = window_short(x_ring[0][15:0]);
         issue_neg_qq = 1'b1;
         issue_first = (op_j == 4'd0);
         issue_last = (op_j == 4'(LAST));
@@ -660,10 +714,6 @@ module pimc_rls
       // lambda + x^H pi
       PH_G: begin
         issue_valid = 1'b1;
-        issue_a_re = pi_read[63:32];
-        issue_a_im = pi_read[31:0];
-        issue_b_re = window_short(x_ring[0][31:16]);
-        issue_b_im = window_short(x_ring[0][15:0]);
         issue_neg_qi = 1'b1;
         issue_first = (op_j == 4'd0);
         issue_bias = (op_j == 4'd0);
@@ -673,8 +723,6 @@ module pimc_rls
       // m y, then y (2**24 - t)
       PH_NEWTON: begin
         issue_valid = ~newton_wait & (newton_step != 3'd6);
-        issue_a_re = newton_step[0] ? 32'($signed(recip_u)) : {8'd0, recip_m};
-        issue_b_re = window_part({8'd0, recip_y}, op_pass);
         issue_first = ~op_pass;
         issue_shift = op_pass;
         issue_last = op_pass;
@@ -683,9 +731,6 @@ module pimc_rls
       // pi r
       PH_K: begin
         issue_valid = 1'b1;
-        issue_a_re = pi_read[63:32];
-        issue_a_im = pi_read[31:0];
-        issue_b_re = window_part({8'd0, recip_y}, op_pass);
         issue_first = ~op_pass;
         issue_shift = op_pass;
         issue_last = op_pass;
@@ -694,10 +739,6 @@ module pimc_rls
       // k conj(e)
       PH_W: begin
         issue_valid = 1'b1;
-        issue_a_re = k_ring[0][63:32];
-        issue_a_im = k_ring[0][31:0];
-        issue_b_re = window_short(e_re);
-        issue_b_im = window_short(e_im);
         issue_neg_iq = 1'b1;
         issue_first = 1'b1;
         issue_last = 1'b1;
@@ -706,10 +747,6 @@ module pimc_rls
       // k conj(pi)
       PH_P: begin
         issue_valid = lane_p_go;
-        issue_a_re = k_ring[0][63:32];
-        issue_a_im = k_ring[0][31:0];
-        issue_b_re = window_part(pi_read[63:32], ln_pass);
-        issue_b_im = window_part(pi_read[31:0], ln_pass);
         issue_neg_iq = 1'b1;
         issue_first = ~ln_pass;
         issue_shift = ln_pass;
@@ -1097,11 +1134,15 @@ module pimc_rls
   logic [1:0][63:0] pb_read_word;
   logic [1:0][63:0] pb_head;
 
+  // The last group, which may be partial, uses the half that it fills only once the half's previous group is written.
+  logic last_group_read;
+
   for (genvar b = 0; b < 2; b++) begin : g_pbuf
-    pimc_rls_pbuf u_pbuf (
+    pimc_rls_pbuf #(.SHORT_LENGTH(LAST_GROUP_SIZE)) u_pbuf (
       .clk      (gclk),
       .scan_en  (scan_en),
       .shift    (pb_shift[b]),
+      .short_ring(last_group_read & (b == (GROUPS - 1) % 2)),
       .tail_in  (pb_tail[b]),
       .read_pos (pb_read_pos[b]),
       .read_word(pb_read_word[b]),
@@ -1112,8 +1153,12 @@ module pimc_rls
   // P UPDATE POST PIPELINE
   logic [2:0]  pp_in_count;
   logic [4:0]  pp_in_group;
+  logic [7:0]  pp_in_entry;
+  logic        pp_in_group_end;
   logic [2:0]  pp_out_count;
   logic [4:0]  pp_out_group;
+  logic [7:0]  pp_out_entry_count;
+  logic        pp_out_group_end;
   logic [1:0]  pp_pending0;
   logic [1:0]  pp_pending1;
   logic [1:0]  pp_pending0_next;
@@ -1127,7 +1172,9 @@ module pimc_rls
 
   assign pp_pending0_next = (phase != PH_P) ? 2'd0 : pp_pending0 + {1'b0, result_p & ~pp_in_group[0]} - {1'b0, pp_out_valid & ~pp_out_group[0]};
   assign pp_pending1_next = (phase != PH_P) ? 2'd0 : pp_pending1 + {1'b0, result_p & pp_in_group[0]} - {1'b0, pp_out_valid & pp_out_group[0]};
-  assign pp_in_half_next = (phase == PH_P) & (pp_in_group[0] ^ (result_p & (pp_in_count == 3'd7)));
+  assign pp_in_group_end = (pp_in_count == 3'd7) | (pp_in_entry == 8'(ENTRIES - 1));
+  assign pp_out_group_end = (pp_out_count == 3'd7) | (pp_out_entry_count == 8'(ENTRIES - 1));
+  assign pp_in_half_next = (phase == PH_P) & (pp_in_group[0] ^ (result_p & pp_in_group_end));
 
   // The entry is picked a cycle ahead from the rings as they will stand, so the wide select is kept out of
   // the subtraction. A ring that shifts now holds next cycle's word one place further on.
@@ -1168,19 +1215,23 @@ module pimc_rls
     if (phase != PH_P) begin
       pp_in_count <= 3'd0;
       pp_in_group <= 5'd0;
+      pp_in_entry <= 8'd0;
       pp_out_count <= 3'd0;
       pp_out_group <= 5'd0;
+      pp_out_entry_count <= 8'd0;
       pp_pending0 <= 2'd0;
       pp_pending1 <= 2'd0;
     end else begin
       if (result_p) begin
         pp_in_count <= pp_in_count + 3'd1;
-        if (pp_in_count == 3'd7)
+        pp_in_entry <= pp_in_entry + 8'd1;
+        if (pp_in_group_end)
           pp_in_group <= pp_in_group + 5'd1;
       end
       if (pp_out_valid) begin
         pp_out_count <= pp_out_count + 3'd1;
-        if (pp_out_count == 3'd7)
+        pp_out_entry_count <= pp_out_entry_count + 8'd1;
+        if (pp_out_group_end)
           pp_out_group <= pp_out_group + 5'd1;
       end
       pp_pending0 <= pp_pending0_next;
@@ -1201,7 +1252,9 @@ module pimc_rls
   logic [1:0]  port_kind;
   logic        pi_reading;
   logic        pi_read_go;
-  logic [8:0]  read_count;
+  logic [3:0]  walk_i;
+  logic [3:0]  walk_j;
+  logic        walk_last;
   logic        sv_read_go;
   port_t       pu_state;
   logic        pu_on;
@@ -1219,7 +1272,8 @@ module pimc_rls
   logic        pu_pop;
 
   assign pi_read_go = pi_reading | ((phase == PH_E) & (op_j == 4'(N - 4)));
-  assign sv_read_go = (sv_state == SV_P) & (sv_count < 9'(N * 16)) & save_req;
+  assign sv_read_go = (sv_state == SV_P) & (sv_count < 9'(P_ENTRIES)) & save_req;
+  assign walk_last = (walk_i == 4'(LAST)) & (walk_j == 4'(LAST));
   assign wr_diag = (wr_i == wr_j);
   assign wr_head = pb_head[pu_wg[0]];
 
@@ -1253,23 +1307,23 @@ module pimc_rls
     if (p_init_busy) begin
       port_req = 1'b1;
       port_we = 1'b1;
-      port_wdata = (pmat_init_count[7:4] == pmat_init_count[3:0]) ? {P_INIT_DIAG, 32'd0} : 64'd0;
+      port_wdata = init_diag ? {P_INIT_DIAG, 32'd0} : 64'd0;
     end else if (pi_read_go) begin
       port_req = 1'b1;
-      port_addr = read_count[7:0];
+      port_addr = p_word(walk_i, walk_j);
       port_kind = KIND_PI;
     end else if (sv_read_go) begin
       port_req = 1'b1;
-      port_addr = sv_count[7:0];
+      port_addr = p_word(walk_i, walk_j);
       port_kind = KIND_SAVE;
     end else if (pu_state == PU_READ) begin
       port_req = 1'b1;
-      port_addr = {rd_i, rd_j};
+      port_addr = p_word(rd_i, rd_j);
       port_kind = pu_rg[0] ? KIND_UPD1 : KIND_UPD0;
     end else if (pu_state == PU_WRITE) begin
       port_req = 1'b1;
       port_we = 1'b1;
-      port_addr = wr_conj ? {wr_j, wr_i} : {wr_i, wr_j};
+      port_addr = wr_conj ? p_word(wr_j, wr_i) : p_word(wr_i, wr_j);
       port_wdata = write_word;
     end
   end
@@ -1306,31 +1360,43 @@ module pimc_rls
   assign pmat_wdata = rs_p_valid ? rs_p_data : own_wdata;
 
   // initialisation to 16 * I
+  // Every word of the macro is written, and the diagonal entries in turn take P_INIT_DIAG.
+  logic [4:0] init_row;
+
+  assign init_diag = (init_row != 5'(N)) & (pmat_init_count == p_word(init_row[3:0], init_row[3:0]));
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       p_init_busy <= 1'b1;
       pmat_init_count <= 8'd0;
+      init_row <= 5'd0;
     end else if (p_init_busy) begin
       pmat_init_count <= pmat_init_count + 8'd1;
+      if (init_diag)
+        init_row <= init_row + 5'd1;
       if (pmat_init_count == 8'd255)
         p_init_busy <= 1'b0;
     end
   end
 
-  // read of all of P for pi = P x
+  // read of all of P, for pi = P x or for a save, in the order of the snapshot stream
   always_ff @(posedge gclk) begin
     if (rst || abort) begin
       pi_reading <= 1'b0;
     end else if (pi_read_go) begin
-      pi_reading <= (read_count != 9'(N * 16 - 1));
+      pi_reading <= ~walk_last;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (capture)
-      read_count <= 9'd0;
-    else if (pi_read_go)
-      read_count <= read_count + 9'd1;
+    if (capture || (sv_state == SV_W)) begin
+      walk_i <= 4'd0;
+      walk_j <= 4'd0;
+    end else if (pi_read_go || sv_read_go) begin
+      walk_j <= next_index(walk_j);
+      if (walk_j == 4'(LAST))
+        walk_i <= walk_i + 4'd1;
+    end
   end
 
   // read data kinds, three cycles behind the request
@@ -1368,7 +1434,7 @@ module pimc_rls
 
   // update reads and write bursts
   // The next burst is chosen in the last cycle of the current one from the counts it leaves behind,
-  // so bursts follow each other without a gap: R0 R1 W0 R2 W1 ... W16.
+  // so bursts follow each other without a gap: R0 R1 W0 R2 W1 and so on to the last write.
   logic       rd_end;
   logic       wr_end;
   logic [4:0] rg_after;
@@ -1391,11 +1457,18 @@ module pimc_rls
   always_ff @(posedge gclk) begin
     if (rst || abort) begin
       pu_on <= 1'b0;
-    end else if (pi_read_go && read_count == 9'(N * 16 - 1)) begin
+    end else if (pi_read_go && walk_last) begin
       pu_on <= 1'b1;
     end else if (phase == PH_P && pu_wg == 5'(GROUPS)) begin
       pu_on <= 1'b0;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst || abort || !pu_on)
+      last_group_read <= 1'b0;
+    else if (start_read && rg_after == 5'(GROUPS - 1))
+      last_group_read <= 1'b1;
   end
 
   always_ff @(posedge gclk) begin
@@ -1461,7 +1534,6 @@ module pimc_rls
   logic       save_emit_w;
   logic       save_emit_p;
   logic [3:0] save_w_next_index;
-  logic [7:0] save_p_next_addr;
   logic [63:0] save_next_data;
   logic [8:0] sv_rx;
   logic       sv_rdata;
@@ -1485,7 +1557,7 @@ module pimc_rls
             sv_state <= SV_P;
         end
         SV_P: begin
-          if (sv_rdata && sv_rx == 9'(N * 16 - 1))
+          if (sv_rdata && sv_rx == 9'(P_ENTRIES - 1))
             sv_state <= SV_IDLE;
         end
         default: begin
@@ -1511,7 +1583,6 @@ module pimc_rls
     save_emit_w = 1'b0;
     save_emit_p = 1'b0;
     save_w_next_index = op_j;
-    save_p_next_addr = {op_i, op_j};
     save_next_data = w_head;
     if (save_req) begin
       if (save_with_update && phase == PH_E) begin
@@ -1525,13 +1596,12 @@ module pimc_rls
         save_next_data = pmat_rdata;
       end else if (sv_rdata) begin
         save_emit_p = 1'b1;
-        save_p_next_addr = sv_rx[7:0];
         save_next_data = pmat_rdata;
       end
     end
   end
 
-  assign save_stream_done = (save_with_update & pi_op & (op_i == 4'(LAST)) & (op_j == 4'(LAST))) | (sv_rdata & (sv_rx == 9'(N * 16 - 1)));
+  assign save_stream_done = (save_with_update & pi_op & (op_i == 4'(LAST)) & (op_j == 4'(LAST))) | (sv_rdata & (sv_rx == 9'(P_ENTRIES - 1)));
 
   logic [63:0] save_data;
 
@@ -1557,8 +1627,6 @@ module pimc_rls
   always_ff @(posedge gclk) begin
     if (save_emit_w)
       save_w_index <= save_w_next_index;
-    if (save_emit_p)
-      save_p_addr <= save_p_next_addr;
   end
 
   always_ff @(posedge save_clk) begin

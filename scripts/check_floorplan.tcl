@@ -40,7 +40,6 @@ set min_central 45.0
 set edge_gap 14.0
 set max_signal_layer M7
 set max_chain 1500
-set chains {core_clk {0 1 2 3 4 5 6 7} ahb_hclk {8}}
 set sides {
   left   {^(ref|ul)_}
   right  {^(cln|scan)_}
@@ -75,8 +74,16 @@ foreach name {SIGNAL_LAYERS CLOCK_LAYERS} {
 foreach name {FLOORPLAN_PIN_LAYER_H FLOORPLAN_PIN_LAYER_V} {
   verdict [expr {[[$tech findLayer $::env($name)] getRoutingLevel] <= $top_level}] settings/pin_layers "$name $::env($name)"
 }
-verdict [expr {$::env(SCAN_CORE_CHAINS) == 8 && $::env(SCAN_FABRIC_CHAINS) == 1 && $::env(SCAN_MAX_LENGTH) <= $max_chain}] \
-  settings/scan "$::env(SCAN_CORE_CHAINS) + $::env(SCAN_FABRIC_CHAINS) chains of at most $::env(SCAN_MAX_LENGTH)"
+# The core chains take the first scan ports and the fabric chains the rest, one chain a port.
+set core_chains $::env(SCAN_CORE_CHAINS)
+set fabric_chains $::env(SCAN_FABRIC_CHAINS)
+set scan_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in\[*}]]
+verdict [expr {$core_chains + $fabric_chains == $scan_ports && $::env(SCAN_MAX_LENGTH) <= $max_chain}] \
+  settings/scan "$core_chains + $fabric_chains chains of at most $::env(SCAN_MAX_LENGTH), $scan_ports scan inputs"
+set chains [dict create core_clk {} ahb_hclk {}]
+for {set index 0} {$index < $core_chains + $fabric_chains} {incr index} {
+  dict lappend chains [expr {$index < $core_chains ? "core_clk" : "ahb_hclk"}] $index
+}
 
 # OUTLINE AND UTILIZATION
 # The placed utilization can only have grown from the starting one, by scan, buffers and taps.

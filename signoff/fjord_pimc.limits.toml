@@ -87,3 +87,7 @@ max = 25
 [[goal]]
 figure = "bench_max_reseed_cycles"
 max = 280
+
+[[goal]]
+figure = "die_area_um2"
+max = 36667

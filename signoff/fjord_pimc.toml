@@ -71,4 +71,4 @@ reason = "response word held from ack until req falls, and captured under u_brid
 # The outline that the 54% starting utilization gives at the RTL freeze (runs/rtl_freeze.rst)
 [[goal]]
 figure = "die_area_um2"
-max = 36667
+max = 35720

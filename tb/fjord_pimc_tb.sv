@@ -50,8 +50,8 @@ module fjord_pimc_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic scan_en;
-  logic [8:0] scan_in;
-  logic [8:0] scan_out;
+  logic [12:0] scan_in;
+  logic [12:0] scan_out;
 
   logic hready_force_low;
 

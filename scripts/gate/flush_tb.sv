@@ -1,9 +1,10 @@
 // Shifts a pseudo-random stream through every scan chain of the netlist and checks each scan output.
 `timescale 1ns / 1ps
 
-module flush_tb;
+module flush_tb #(
+  parameter int CHAINS = 13         // scan ports, set from the flow's chain counts
+);
 
-  localparam int CHAINS = 9;
   localparam int COMPARED = 256;     // bits checked at every chain output
   localparam real PERIOD_NS = 10.0;  // shift mode, both clocks
   localparam int LONGEST = 4096;
@@ -36,8 +37,8 @@ module flush_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic scan_en;
-  logic [8:0] scan_in;
-  logic [8:0] scan_out;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
 
   fjord_pimc dut (
     .core_clk(core_clk),
@@ -72,7 +73,7 @@ module flush_tb;
   );
 
   // CHAIN LENGTHS
-  // +lengths=L0,L1,...,L8 in chain order, from the stitch report.
+  // +lengths=L0,L1,... in chain order, from the stitch report.
   int length [CHAINS];
   int longest;
   int cycles;
@@ -80,9 +81,22 @@ module flush_tb;
   initial begin
     string text;
     int found;
+    int start;
     if (!$value$plusargs("lengths=%s", text)) text = "";
-    found = $sscanf(text, "%d,%d,%d,%d,%d,%d,%d,%d,%d", length[0], length[1], length[2], length[3], length[4],
-                    length[5], length[6], length[7], length[8]);
+    found = 0;
+    start = 0;
+    for (int position = 0; position <= text.len(); position++) begin
+      if (position == text.len() || text[position] == ",") begin
+        if (found < CHAINS && position > start) length[found] = text.substr(start, position - 1).atoi();
+        found++;
+        start = position + 1;
+      end
+    end
+    if (text.len() == 0) found = 0;
+    if (found != CHAINS) begin
+      $display("FAIL scan-flush: %0d lengths in +lengths=%s for %0d chains", found, text, CHAINS);
+      $finish;
+    end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (chain >= found || length[chain] < 1 || length[chain] > LONGEST) begin

@@ -1,15 +1,19 @@
 // Releases both resets of the netlist at their minimum lengths from an unknown state and looks for unknown outputs.
 `timescale 1ns / 1ps
 
-module reset_tb;
+module reset_tb #(
+  parameter int CORE_CHAINS = 12,   // scan ports, set from the flow's chain counts
+  parameter int FABRIC_CHAINS = 1
+);
 
   localparam real CORE_PERIOD_NS = 1.0;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int CHECKED_CYCLES = 64;  // core cycles after the core reset ends
-  localparam int CORE_OUTPUTS = 11;
-  localparam int FABRIC_OUTPUTS = 3;
+  localparam int CHAINS = CORE_CHAINS + FABRIC_CHAINS;
+  localparam int CORE_OUTPUTS = 3 + CORE_CHAINS;
+  localparam int FABRIC_OUTPUTS = 2 + FABRIC_CHAINS;
 
   // PORTS
   logic core_clk;
@@ -39,8 +43,8 @@ module reset_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic scan_en;
-  logic [8:0] scan_in;
-  logic [8:0] scan_out;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
 
   fjord_pimc dut (
     .core_clk(core_clk),
@@ -134,17 +138,17 @@ module reset_tb;
   string core_names [CORE_OUTPUTS];
   string fabric_names [FABRIC_OUTPUTS];
 
-  assign core_outputs = {scan_out[7:0], evt_hit, evt_done, cln_valid};
-  assign fabric_outputs = {scan_out[8], ahb_hresp, ahb_hreadyout};
+  assign core_outputs = {scan_out[CORE_CHAINS-1:0], evt_hit, evt_done, cln_valid};
+  assign fabric_outputs = {scan_out[CHAINS-1:CORE_CHAINS], ahb_hresp, ahb_hreadyout};
 
   initial begin
     core_names[0] = "cln_valid";
     core_names[1] = "evt_done";
     core_names[2] = "evt_hit";
-    for (int chain = 0; chain < 8; chain++) core_names[3 + chain] = $sformatf("scan_out[%0d]", chain);
+    for (int chain = 0; chain < CORE_CHAINS; chain++) core_names[3 + chain] = $sformatf("scan_out[%0d]", chain);
     fabric_names[0] = "ahb_hreadyout";
     fabric_names[1] = "ahb_hresp";
-    fabric_names[2] = "scan_out[8]";
+    for (int chain = 0; chain < FABRIC_CHAINS; chain++) fabric_names[2 + chain] = $sformatf("scan_out[%0d]", CORE_CHAINS + chain);
   end
 
   // Each output is sampled on the falling edge of its own clock. It counts as known from the
