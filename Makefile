@@ -102,3 +102,4 @@ include flow/backend.mk
 include verify.mk
 include reports.mk
 include gate.mk
+include handoff.mk

@@ -1,45 +1,335 @@
 FJORD-PIMC integration notes
 ============================
 
-``fjord_pimc`` is one flat hard block, instantiated four times at the top, one
-per receive branch. These notes are what the top needs from it.
+``fjord_pimc`` is one flat hard block. The radio-unit top carries four
+instances, one per receive branch, and all four share one set of views. These
+notes give what the top needs to place, connect, power and time them. Every
+figure comes from the fourth pass (``r08``) unless another run is named, and
+the block is not yet signed off (see the last section). Timing through the
+SRAMs rests on their typical-only models with a 10% derate, and their power
+is an assumed figure, so every figure that depends on them is an estimate.
 
 Views
 -----
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing models at SS
-and FF (each written in a session with one corner loaded), the netlist, the
-SPEF and the SDC. The Liberty models are written from constraints without a
-driving cell on the clock ports, because the model would otherwise count that
-cell into every arc.
+``make views`` writes the hand-off views from the routed database.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-- ``core_clk`` at 1.0 GHz and ``ahb_hclk`` at 400 MHz are asynchronous. The
-  block holds every crossing between them.
-- ``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles and
-  ``ahb_hresetn`` for at least 4 ``ahb_hclk`` cycles, both clocks running.
-- ``scan_en`` is 0 in functional mode. Chains 0 to 7 run on ``core_clk``, chain
-  8 on ``ahb_hclk``.
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``6_final.gds``
+     - the fakeram macros stay empty cells
+   * - abstract
+     - ``views/fjord_pimc.lef``
+     - pins and obstructions on M1 to M7
+   * - timing
+     - ``views/fjord_pimc_SS.lib``, ``views/fjord_pimc_FF.lib``
+     - one corner a session, functional mode, ideal drivers
+   * - netlist
+     - ``6_final.v``
+     - with the scan flops and chains
+   * - parasitics
+     - ``6_final.spef``
+     -
+   * - constraints
+     - ``views/fjord_pimc_func.sdc``, ``views/fjord_pimc_shift.sdc``
+     - the block's constraints of each mode, written out at SS
+
+``make check-views`` reads the views back as the top will. It checks that the
+LEF, each Liberty and the netlist have the same ports, directions and bus
+ranges, that the supply pins are in the LEF alone, that the abstract has the
+layout's outline and pin shapes, and that every Liberty setup, hold and
+clock-to-output figure matches the block's own port path at that corner within
+5 ps, bit by bit. It does not read the GDS, the SPEF or the SDC views. It fails
+on the views of ``r08``:
+
+- Both Liberty files carry ``VDD`` and ``VSS`` as signal inputs. They are
+  supply pins and belong in the LEF only.
+- The clock-to-output tables count the 5 fF port load of the block's
+  constraints twice, once in their base and again along their load axis. At
+  5 fF they read up to 8.2 ps later than the block at SS (138 figures over the
+  tolerance) and 3.9 ps later at FF. This is pessimistic for setup at the top.
+
+The input constraints and the clock latency agree exactly at both corners.
+
+The Liberty models carry no on-chip variation, and they give one, the latest,
+clock-to-output figure. Against the block's own paths with the sign-off's 5%
+derates (and the views' ideal drivers), ``make check-views`` measured on
+``r08``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the block needs more than the Liberty gives
+     - SS
+     - FF
+   * - input setup
+     - 43.3 ps (``ref_a_valid``)
+     - 24.6 ps
+   * - input hold
+     - 38.9 ps (``scan_in[0]``)
+     - 24.1 ps
+   * - latest clock to output
+     - 29.8 ps (``evt_done``)
+     - 18.1 ps
+   * - earliest clock to output, below the Liberty's figure
+     - 80.5 ps (``ahb_hreadyout``)
+     - 40.3 ps
+
+The top's own 5% derate on cell delays adds about as much to the
+clock-to-output arcs (37 ps on 740 ps at SS). It does not reach the input
+constraints, which are check arcs. We therefore ask the top to keep the input
+setup and hold amounts above as margin on the paths into each instance, and
+the earliest-output amount as hold margin at the registers that capture the
+block's outputs.
+
+Outline and pins
+----------------
+
+The die is 234.144 x 156.600 um with the core 1.08 um inside it on every side
+(``FLOORPLAN_CORE_WIDTH``, ``FLOORPLAN_CORE_HEIGHT`` and
+``FLOORPLAN_CORE_MARGIN``). The six SRAMs stand in one row on the south edge,
+which has no pins. Pins are 0.024 um wide, four tracks apart, and groups are
+centred on the free part of their edge. The LEF gives every position, and the
+next pass will move them as the outline shrinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, in order along the edge
+     - span in ``r08``
+   * - west
+     - M4
+     - ``ref_a_valid``, ``ref_a_data``, ``ref_b_valid``, ``ref_b_data``,
+       ``ul_valid``, ``ul_data`` (south to north)
+     - y = 109.9 to 131.6 um
+   * - north
+     - M5
+     - ``evt_valid``, ``evt_data``, ``evt_done``, ``evt_hit``,
+       ``core_rst_n``, ``core_clk``, ``ahb_hclk``, ``ahb_hresetn``,
+       ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
+       ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata`` (west to east)
+     - x = 97.8 to 132.9 um
+   * - east
+     - M4
+     - ``cln_valid``, ``cln_data``, ``scan_en``, ``scan_in``, ``scan_out``
+       (south to north)
+     - y = 114.8 to 126.9 um
+   * - south
+     -
+     - none
+     -
+
+The reference and uplink pins face west because the crest-reduction block
+abuts there, and the cleaned output faces east towards the fronthaul framer.
+The block routes on M1 to M7, and M8 and M9 over it belong to the top.
 
 Power
 -----
 
-- The block's supply pins are its M7 straps, one VDD and one VSS every
-  10.8 um, north to south. M8 and M9 are left to the top.
-- The top's M8 straps must run east-west at a 21.6 um pitch, VDD at
-  y = 5.4 + 21.6k um and VSS at y = 16.2 + 21.6k um in block coordinates, so
-  that they cross the block's M7 pins at the points where the block's IR drop
-  is analysed.
-- The static IR limit of 3% per rail is shared: the block aims at 1.0% at
-  those crossings and leaves 2.0% to the top's M8, M9 and bumps, because the
-  drops of the levels add.
-- For the top's analysis the macros are counted at 2.0 mW for each 256x64 or
-  128x64 and 3.5 mW for each 256x128.
+The supply pins are the block's M7 straps, which run the full core height.
+Each net has one strap every ``PDN_M7_PITCH``, ``PDN_M7_WIDTH`` wide. In
+``r08`` that was 10.8 and 0.544 um, with VSS centred at x = 3.78 + 10.8k um
+and VDD at x = 9.18 + 10.8k um.
 
-Ports
------
+The top must run M8 straps east-west across each instance, one VDD and one VSS
+every ``PDN_TOP_M8_PITCH``, at the rows that the grid stage writes as feed
+points (``reports/ir_sources.toml``, every M7/M8 crossing of a net). In
+``r08`` the pitch was 21.6 um, with VDD at y = 5.4 + 21.6k um and VSS at
+y = 16.2 + 21.6k um in block coordinates. The grid is being reworked for IR
+drop, so take the rows from the current build and not from this page. The
+rows are in block coordinates and follow the instance's orientation.
 
-Port budgets are those of the specification (``doc/interface.rst``). Every
-input is buffered at the block's edge and every output driven by a buffer.
+The specification allows 3% static IR drop per rail. The drops of the two
+levels add, so the block takes 1.0% at the M7/M8 crossings and leaves 2.0% to
+the top's M8, M9 and bumps. In ``r08`` the block dropped 1.047% on VDD, over
+its share, and 0.562% on VSS, both estimates that rest on the macro figures
+below.
+
+For the top's IR analysis the macros are counted at these assumed figures,
+18.0 mW an instance. Sign-off put the whole instance at 44.7 mW in ``r08``
+(typical corner, workload activity, macros included at these figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - instances
+     - assumed power
+   * - ``fakeram_256x64``
+     - ``u_pmat``
+     - 2.0 mW
+   * - ``fakeram7_128x64``
+     - ``u_csnap``
+     - 2.0 mW
+   * - ``fakeram_256x128``
+     - ``u_snap0`` to ``u_snap3``
+     - 3.5 mW each
+
+Clocks
+------
+
+``core_clk`` (1.0 GHz) and ``ahb_hclk`` (400 MHz) are asynchronous. The block
+holds the only crossing between them, so the top may drive them from unrelated
+sources. In scan shift both run at 100 MHz.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from its clock pin. The top must therefore treat each instance's clock pin
+as a sink with an insertion delay of that mean, and balance its own registers
+on the block's port paths against it. The Liberty's clock tree figures give
+the spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers after the pin, SS
+     - registers after the pin, FF
+     - mean at SS, TT, FF (sign-off)
+   * - ``core_clk``
+     - 433.0 to 602.9 ps
+     - 253.6 to 371.8 ps
+     - 509.2, 379.9, 306.2 ps
+   * - ``ahb_hclk``
+     - 111.0 to 123.8 ps
+     - 66.5 to 73.8 ps
+     -
+
+The registers on the block's ports must lie within 50 ps of that mean (5% of
+the core period). In ``r08`` they lay from -21.6 to +83.3 ps about the mean at
+SS, and the worst was 83.3 ps at SS, 64.4 ps at TT and 53.3 ps at FF. The top
+should allow for that spread until the block closes it.
+
+Note that with ideal clocks OpenSTA takes the Liberty's clock tree delay off
+every arc of the instance ("macro clock tree delay"), as if the top's tree
+already delivered the pin that much early. With propagated clocks after the
+top's tree is built, the arcs count from the pin.
+
+Resets
+------
+
+Both resets are asynchronous, active low, and enter a two-flop synchronizer in
+their own domain. The top needs no release timing, and the block bounds only
+the wire from each pin to its synchronizer (1,000 ps). If ``core_rst_n`` is
+first sampled high at edge ``z``, the core leaves reset at ``z + 1`` and
+accepts its first valid at ``z + 2``. The fabric leaves reset the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what a reset of this domain alone does
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles, with ``ahb_hclk`` running
+     - clears the sample path, coefficients, RLS weights, cache tags and every
+       register, then rewrites ``P`` over 256 cycles. The sample and event
+       ports ignore valids and the outputs are low, and every AHB transfer gets
+       ERROR. A transfer in flight ends OKAY with data from before the reset,
+       or ERROR.
+   * - ``ahb_hresetn``
+     - 4 ``ahb_hclk`` cycles, with ``core_clk`` running
+     - the slave drives ``ahb_hreadyout`` high and accepts nothing. A transfer
+       in flight is performed as issued, and one whose address phase falls in
+       the first two cycles after release gets ERROR. The core keeps running.
+
+After a core reset the coefficients are zero until the first RLS update, so
+the cleaned output equals the uplink input.
+
+Port budgets
+------------
+
+The budgets are the specification's. An input budget is the latest arrival at
+the pin after the mean register edge, and an output budget is the time left to
+the top after the pin. Every minimum delay is 0. They assume a
+``BUFx4_ASAP7_75t_L`` driving every input, the clocks included, and 5 fF on
+every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in ``func``
+   * - ``ref_a_*``, ``ref_b_*``
+     - ``core_clk``
+     - input 400 ps
+   * - ``ul_*``
+     - ``core_clk``
+     - input 450 ps
+   * - ``cln_*``
+     - ``core_clk``
+     - output 550 ps
+   * - ``evt_valid``, ``evt_data``, ``evt_done``, ``evt_hit``
+     - ``core_clk``
+     - 500 ps both ways
+   * - ``ahb_*``
+     - ``ahb_hclk``
+     - 1,250 ps both ways (half the period)
+   * - ``scan_en`` and the core chains' ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 500 ps
+   * - the fabric chain's ``scan_in``, ``scan_out``
+     - ``ahb_hclk``
+     - 1,250 ps
+
+In ``shift`` every port has half of the 10 ns period against its own domain's
+clock, and ``scan_en`` is timed against ``core_clk`` alone.
+
+Scan
+----
+
+The block has ``SCAN_CORE_CHAINS`` chains on ``core_clk`` and
+``SCAN_FABRIC_CHAINS`` on ``ahb_hclk``, and the fabric chain takes the highest
+index of ``scan_in`` and ``scan_out``. In ``r08`` that was eight core chains
+of 2,277 to 2,280 flops and one fabric chain of 101 on ``scan_in[8]`` and
+``scan_out[8]``. The next pass changes the count and the lengths. The build's
+scan chains report gives each chain's order, and ``make scan-flush`` each
+chain's polarity (in ``r08`` all but chain 6 invert).
+
+- In functional mode the top must hold ``scan_en`` at 0. The block's
+  functional constraints hold it there by case analysis.
+- In shift the top holds ``scan_en`` at 1 and runs both clocks at 100 MHz.
+  The shift constraints apply the 1 at the flops and at the scan-output gates
+  and time ``scan_en`` from its pin to the clock gates' test inputs.
+- Each ``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it
+  is low out of shift.
+- The SRAMs are outside the chains.
+
+What is not signed off
+----------------------
+
+``r08`` passed 24 sign-off checks and missed these, so the views come from a
+layout that is not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``r08``
+   * - setup at SS, 5% OCV
+     - no negative slack
+     - -19.4 ps on 3 endpoints in the RLS lane
+   * - port-register skew
+     - 50 ps at each corner
+     - 83.3 ps at SS
+   * - clock-pin slew
+     - 60 ps at TT
+     - 86.8 ps on 10 pins
+   * - the block's IR share
+     - 1.0% per rail
+     - 1.047% on VDD (estimate)
+   * - size
+     - about 49,000 placed cells
+     - 99,279
+   * - scan chain length
+     - 1,500 flops
+     - 2,277 to 2,280

@@ -22,6 +22,25 @@ if {$view eq "lef"} {
     rename set_driving_cell {}
     proc set_driving_cell {args} {}
     read_constraints constraints/fjord_pimc_func.sdc
-    write_timing_model -library_name $design -cell_name $design $::env(OUT)
+
+    # The output load goes into the model's tables, so it must not sit in the parasitics as well: with
+    # the SDC's 5 fF read before the SPEF, clock-to-output came out 8.2 ps late at SS (r08).
+    set_load 0 [all_outputs]
+    read_spef $build/6_final.spef
+    write_timing_model -library_name $design -cell_name $design $::env(OUT).tmp
+
+    # The supply pins belong to the LEF only, and the model writes them as signal inputs.
+    set in [open $::env(OUT).tmp]
+    set text [read $in]
+    close $in
+    foreach net {VDD VSS} {
+      if {![regsub [format {\n *pin\("%s"\) \{\n[^\}]*\}} $net] $text "" text]} {
+        error "no pin group of $net in the timing model"
+      }
+    }
+    set out [open $::env(OUT) w]
+    puts -nonewline $out $text
+    close $out
+    file delete $::env(OUT).tmp
   }
 }
