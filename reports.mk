@@ -1,4 +1,4 @@
-.PHONY: slvt-share acc-loops clock-slew ir-share
+.PHONY: slvt-share acc-loops clock-slew ir-share hold-cells
 
 # INPUTS
 # The targets read what exists and build nothing.
@@ -40,6 +40,9 @@ slvt-share:
 acc-loops:
 	$(call report_session,acc-loops,REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) THREADS=2 \
 	  $(OPENROAD) scripts/reports/acc_loops.tcl)
+
+hold-cells:
+	$(call report_session,hold-cells,REPORT_DB=$(REPORT_DB) THREADS=1 $(OPENROAD) scripts/reports/hold_cells.tcl)
 
 ir-share:
 	$(call report_session,ir-share,IR_DIR=$(IR_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) IR_SHARE_PCT=$(IR_SHARE_PCT) \

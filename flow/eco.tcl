@@ -20,7 +20,45 @@ proc elapsed {step} {
   puts $::report "$step done at [expr {[clock seconds] - $::started}] s"
 }
 report_clock_balance $report $::env(CTS_CORNERS)
-report_figures $report "routed, extracted"
+
+# SLACK FIGURES
+# The timer keeps its total negative slack incrementally, and the flavour swaps below leave it stale:
+# in r08 it read -8,077.1 ps after them while the three failing endpoints came to -29.8 ps. The totals
+# here are summed over the failing endpoints instead, one worst path each at each corner, which is how
+# the finish stage and sign-off count them.
+proc report_eco_figures {title} {
+  puts $::report "\n$title (flow constraints, scan_en free, parasitics from 7_route.spef)"
+  foreach corner $::env(CTS_CORNERS) {
+    set line "$corner:"
+    foreach {check side} {setup max hold min} {
+      set worst [tcl::mathfunc::min {*}[lmap path_end [find_timing_paths -path_delay $side -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1] { sta::time_sta_ui [$path_end slack] }]]
+      set total 0.0
+      set count 0
+      foreach path_end [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max 0] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$slack < 0} {
+          set total [expr {$total + $slack}]
+          incr count
+        }
+      }
+      append line [format " worst %s %.1f ps, total %.1f ps over %d failing endpoints;" $check $worst $total $count]
+    }
+    puts $::report [string trimright $line ";"]
+  }
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    incr count
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  puts $::report [format "%d standard cells besides taps and fill, %.1f um2" $count $area]
+  flush $::report
+}
+report_eco_figures "routed, extracted"
 
 # METAL-FREE REPAIR
 # A swap between flavours of one cell keeps its outline and pins, so the routed wires stand as they are.
@@ -251,7 +289,7 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] nets lost their wires in the flavour swaps, first [lindex $unrouted 0]"
 }
 puts $report "hold: $slowed cells to a slower flavour"
-report_figures $report "after flavour swaps"
+report_eco_figures "after flavour swaps"
 elapsed {flavour swaps}
 
 # REPAIR WITH NEW WIRES

@@ -6,7 +6,10 @@ import pya
 colours = {
     "u_basis": "#1f77b4", "u_regressor": "#17becf", "u_lane0": "#2ca02c", "u_lane1": "#98df8a",
     "u_bank": "#bcbd22", "u_output": "#8c564b", "u_rls": "#d62728", "u_cache": "#9467bd",
-    "u_regs": "#ff7f0e", "u_bridge": "#ff7f0e", "u_ahb": "#ff7f0e", "macro": "#404040", "other": "#c7c7c7",
+    "u_regs": "#ff7f0e", "u_bridge": "#ff7f0e", "u_ahb": "#ff7f0e", "u_core_rst_sync": "#ff7f0e",
+    "u_ahb_rst_sync": "#ff7f0e",
+    "u_snap0": "#e7969c", "u_snap1": "#e7969c", "u_snap2": "#e7969c", "u_snap3": "#e7969c",
+    "u_pmat": "#f7b6d2", "u_csnap": "#c49c94", "clock": "#000000", "macro": "#404040", "other": "#c7c7c7",
 }
 
 layout = pya.Layout()
@@ -16,7 +19,7 @@ numbers = {name: index + 1 for index, name in enumerate(colours)}
 layers = {name: layout.layer(number, 0) for name, number in numbers.items()}
 with open(os.environ["BOXES"]) as boxes:
     for line in boxes:
-        unit, x0, y0, x1, y1 = line.split()
+        unit, x0, y0, x1, y1 = line.split()[:5]
         box = pya.Box(int(x0), int(y0), int(x1), int(y1))
         top.shapes(layers.get(unit, layers["other"])).insert(box)
 
