@@ -132,9 +132,27 @@ Clock tree
 Each unit's clock gate stays where placement put it, and each gated branch
 gets a tree of its own from LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``),
 clustered by 20 sinks within 40 um. The SRAM clock pins hang on gates of their
-own (``ICGx4``). Up to six rounds then move whole branches by ``BUFx4`` steps
-of about 20 ps towards the mean latency on estimated wires, and setup and hold
-are repaired with margins of 10 and 15 ps.
+own (``ICGx4``).
+
+- Slow leaves. The builder's leaf nets run 50 to 110 um where a unit's
+  registers are spread (``u_rls.u_wsum_re``, the SRAM read-data registers,
+  the output delay stages), and on ``r08``'s tree stage 93 register pins were
+  already over 60 ps at SS. A leaf net with a register pin over 40 ps at SS
+  (estimated wires) is split in two along its longer side: a copy of its
+  driver on the same inputs takes the half of the loads further from the
+  driver and stands at their centre. Both halves keep their number of
+  stages, so the split adds no latency to some registers of a branch only,
+  as a buffer in series does. On the 12-coefficient placement this took the
+  pins over 50 ps at SS from 198 to 14 (three rounds, 115 nets).
+- Branch balance. Up to six rounds move whole gated branches by ``BUFx4``
+  steps of about 20 ps towards a target at the slow corner. The target is the
+  mean latency, raised to the latest branch that has no buffer of its own,
+  less the 8 ps tolerance: such a branch (the SRAM read-data and write-data
+  gates sit behind buffers that they share with other branches) can only be
+  matched by delaying the others. With the mean as the target, the worst
+  branch stayed 48 ps late; with the raised target it is 17.4 ps off, for
+  about 600 delay buffers and 40 ps more insertion delay.
+- Setup and hold are then repaired with margins of 10 and 15 ps.
 
 Global route
 ------------
@@ -151,11 +169,16 @@ Global route
   adjustments took the worst branch at global route from 143.0 to 43.6 ps
   off the mean, setup from -193.1 to -125.3 ps at SS and hold from -135.2 to
   -60.0 ps at FF.
-- Clock pins whose slew is over 50 ps at SS get a ``BUFx8`` beside them, and
-  only the changed nets are routed again. Macro clock pins are left out
-  (``0426038``): ``repair_clock_slew`` places its buffer at the mean of its
-  loads' origins, which for an SRAM is its lower-left corner, and in ``r07``
-  those buffers clocked the SRAMs up to 122 ps late.
+- Leaf nets with a register pin over 50 ps at SS on the global routes are
+  split as in the tree stage, and only the changed nets are routed again.
+  Until ``r08`` a ``BUFx8`` was put in series in front of the slow pins
+  instead. Four of ``r08``'s 40 such buffers stood in front of clock gates
+  and delayed 862 registers by 32 to 38 ps, and the worst branch went from
+  61 to 91 ps off the mean.
+- The repairs leave the clock tree alone (``setDoNotTouch`` on every buffer
+  and gate that drives a clock net). In ``r08`` they swapped two of the
+  three root buffers to SLVT, and the two halves of the tree drifted 21 ps
+  apart at global route and 27 ps after routing.
 - ``repair_design`` (slew and capacitance margins of 30% and 10%) and
   ``repair_timing`` (setup margin 10 ps, hold 15 ps) then work on
   global-route parasitics. In ``r07``, at a 10% slew margin, extracted slews

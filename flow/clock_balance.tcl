@@ -141,16 +141,23 @@ proc macro_latencies {corner} {
 
 # The tree builder balances the gated branches against each other from its own delay estimates, which
 # leave whole branches up to 60 ps early or late while the registers within a branch agree to a few ps.
-# Port budgets and the skew limit at the port registers count from the mean arrival, so each round moves
-# every branch that is further than the tolerance from its clock's mean at the slow corner, by the whole
-# buffers that cover the difference. The macros' clock pins follow the same mean. Returns the number of
+# Each round moves every branch that is further than the tolerance from its clock's target at the slow
+# corner, by the whole buffers that cover the difference. The macros' clock pins follow the same mean. Returns the number of
 # buffers moved.
 proc branch_moves {} {
   set corner $::env(CTS_BALANCE_CORNER)
   set macros [macro_latencies $corner]
   set moves {}
   dict for {clock branches} [branch_latencies $corner] {
+    # A late branch with no buffer of its own can only be matched by delaying the others, so the target
+    # rises to the latest such branch, less the tolerance.
     set target [mean [concat {*}[dict values $branches]]]
+    dict for {branch latencies} $branches {
+      set latency [mean $latencies]
+      if {$latency - $target > $::env(CTS_BALANCE_TOLERANCE) && ![llength [exclusive_buffers $branch]]} {
+        set target [expr {max($target, $latency - $::env(CTS_BALANCE_TOLERANCE))}]
+      }
+    }
     set offsets [dict map {branch latencies} $branches { expr {[mean $latencies] - $target} }]
     if {[dict exists $macros $clock]} {
       dict for {branch latency} [dict get $macros $clock] {

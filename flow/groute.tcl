@@ -67,27 +67,37 @@ report_figures $report "global route"
 elapsed {global route}
 
 # CLOCK-PIN SLEW ON GLOBAL ROUTES
-# Clock pins whose slew is over the limit get a buffer beside them, and only the changed nets are routed
-# again. The macros' clock pins are left out: in r07 their buffers moved the SRAMs' clocks from 39 ps
-# before to 9 ps after the registers' mean at SS, to 0 to 122 ps after it; hold at the SRAMs' data
-# inputs then failed by up to 107 ps, and setup and hold repair took 72 minutes and most of the stage's
-# 6,792 new cells. Branches are not moved here: on the r06 tree, moving them by whole buffers on the global routes
-# spread them further at every round (43.6 ps, then 72.2 and 69.6 with a full global route between
-# rounds; 68.0, then 82.8 and 87.9 with incremental ones), since a buffer in front of a long, detoured
-# clock wire adds far more than the step that the tree stage measured, and removing buffers after a
-# global route stopped the router (GlobalRouter::removeNet, r07).
+# Leaf nets whose register pins are still slow on the global routes are split as in the tree stage, by a
+# copy of their driver, and only the changed nets are routed again. In r08 a buffer was put in series
+# in front of the slow pins instead: four of them stood in front of clock gates and delayed 862
+# registers by 32 to 38 ps, and the 40 of them took the worst branch from 61 to 91 ps.
 set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
 global_route -start_incremental
-# The placement is legal already, and one detailed placement sets up the legalizer that insert_buffer
-# calls; without it the first insertion stops on a division by zero (Opendp::pointOffMacro).
+# The placement is legal already, and one detailed placement sets up the legalizer; without it the first
+# insertion stops on a division by zero (Opendp::pointOffMacro).
 detailed_placement
-set buffered [repair_clock_slew $::env(ROUTE_CLOCK_SLEW) 1]
+set split [split_clock_nets $::env(ROUTE_CLOCK_SLEW)]
+global_connect
 legalize_new $names
 global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
 estimate_parasitics -global_routing
-puts $report "clock-pin slew: $buffered buffers"
+puts $report "clock-pin slew: $split nets split"
 report_clock_balance $report $::env(CTS_CORNERS)
 elapsed {clock-pin slew}
+
+# The repairs below leave the clock tree alone: in r08 they swapped two of the three root buffers to
+# SLVT, and the two halves of the tree drifted 21 ps apart.
+set tree_cells 0
+foreach inst [$block getInsts] {
+  set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+  if {!([is_buffer $inst] || [is_gate $inst]) || [set iterm [$inst findITerm $output]] eq "NULL"} continue
+  set pin [sta::find_pin "[$inst getName]/$output"]
+  if {$pin ne "NULL" && [sta::is_clock $pin]} {
+    $inst setDoNotTouch 1
+    incr tree_cells
+  }
+}
+puts $report "clock tree cells held: $tree_cells"
 
 # REPAIR ON GLOBAL ROUTES
 # The resizer follows its own edits in the global routes; the cells that legalization moves are routed
