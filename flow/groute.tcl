@@ -99,6 +99,10 @@ foreach inst [$block getInsts] {
 }
 puts $report "clock tree cells held: $tree_cells"
 
+# The split and the supply connections of its copies change nets behind the estimator, which then refuses
+# the repairs (EST-0104) until the parasitics are estimated again.
+estimate_parasitics -global_routing
+
 # REPAIR ON GLOBAL ROUTES
 # The resizer follows its own edits in the global routes; the cells that legalization moves are routed
 # again incrementally.
