@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG = signoff/fjord_pimc.toml
 SIGNOFF_JOBS  ?= 8
 
-.PHONY: model-test cases cases-check bench mutants early ci signoff ir-sources ir-sources-check
+.PHONY: model-test cases cases-check bench bench-sizes mutants early ci signoff ir-sources ir-sources-check
 
 model-test:
 	$(PYTHON) -m model.test_model
@@ -25,6 +25,26 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+# OTHER SIZES
+# Outside CI. Each size gets a copy of the tree with NUM_COEF changed, its own cases and its own bench run, so the
+# checkout's cases stay at the committed size.
+BENCH_SIZES ?= 14 16
+
+bench-sizes:
+	@status=0; \
+	for size in $(BENCH_SIZES); do \
+	  tree=build/bench-sizes/num_coef_$$size; \
+	  rm -rf $$tree; \
+	  mkdir -p $$tree; \
+	  cp -r design.json rtl tb model tests signoff doc flow constraints $$tree; \
+	  sed -i 's/NUM_COEF = [0-9]*;/NUM_COEF = '$$size';/' $$tree/rtl/pimc_pkg.sv; \
+	  if (cd $$tree && $(PYTHON) -m model.cases > cases.log && \
+	      signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS) > bench.log); \
+	  then echo "NUM_COEF $$size: bench passed"; \
+	  else echo "NUM_COEF $$size: failed, see $$tree/cases.log and $$tree/bench.log"; status=1; fi; \
+	done; \
+	exit $$status
 
 early: $(BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb -j $(SIGNOFF_JOBS)

@@ -5,8 +5,11 @@ The plan was reviewed twice before design work, against the requirements
 only. The first review worked concrete cases through the whole plan for normal
 operation, for limits, errors and mode changes, and for the budgets. The second
 review read the plan and the requirements and raised six further cases; nothing
-was run for it. Each row gives the failing case, its severity, the fix now in
-the specification (``doc/plan.rst``) and the run or test that covers it. Bench
+was run for it. When ``NUM_COEF`` moved from 16 to 12, the design was reviewed
+again at 12 by a reader with no part in it, from the requirements, the
+specification and the package constants; nothing was run for that review
+either. Each row gives the failing case, its severity, the fix now in
+the specification and the run or test that covers it. Bench
 runs are named by their ``+test`` argument, model self-tests by
 ``model/test_model.py``, and flow runs by their record in ``runs/``.
 
@@ -179,3 +182,79 @@ Second review
      - A responder without reset refuses such a transfer with ERROR.
      - bench ``reset_fabric``: write in the first cycle after
        ``ahb_hresetn`` rises, read back
+
+Review at 12 coefficients
+-------------------------
+
+At 12 there are 144 entries of ``P``, 6 terms a tap and a pass of 6 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - Reference pairs still needed 8 cycles while the uplink could come every
+       6. With both every 6 cycles, every second pair is dropped, the taps
+       fail their sequence check, and every pass gives a zero estimate, so
+       nothing is cancelled.
+     - serious
+     - One minimum interval of 8 cycles for pairs and for uplink samples at
+       every ``NUM_COEF``. A pair or sample closer than 8 cycles to the
+       previous accepted one is dropped and counted (``CNT_REF_DROP``,
+       ``CNT_UL_DROP``). The requirement of one sample every 8 cycles is met
+       at every size.
+     - bench ``pairing``: pairs and samples every 6 cycles, then 7 and 8
+       cycles after an accepted one, both counters read; ``workload`` at the
+       8-cycle interval
+   * - 14
+     - The ``pi = P x`` read walked words in order with counters that wrap at
+       12, while ``P`` sat at word ``16*i + j``. Word 13 (zero) was taken as
+       ``P[1][1]``, and the windup guard saw one diagonal entry of 12.
+     - serious
+     - One mapping, entry ``(i, j)`` at word ``NUM_COEF*i + j``, used by the
+       initialisation, the ``pi`` read, the update, the save and the recall.
+     - bench ``workload``: every cleaned sample, and every coefficient after
+       each of the first three updates, bit-exact from the first update
+   * - 15
+     - A save that rides on an update waited for stream label 143, while the
+       stream was labelled ``16*i + j`` and ended at 187. ``SAVE_BUSY`` stayed
+       set, the entry stayed invalid, and every later save or invalidate was
+       refused.
+     - serious
+     - The save completes on its count of snapshot words (72 at 12), with the
+       mapping of row 14.
+     - bench ``save``: save in sustained traffic, ``SAVE_BUSY`` read clear,
+       recall of that entry, every coefficient after the next update
+   * - 16
+     - The engine's own save read and the recall moved only words 0 to 143, so
+       rows 9 to 11 of ``P`` were neither saved nor recalled and kept their
+       values from before the event.
+     - serious
+     - The same mapping, and counts of ``NUM_COEF**2`` entries.
+     - bench ``save``: recalls of the two entries saved by the engine's own
+       read, every coefficient after the next update (its weights depend on
+       all of ``P``)
+   * - 17
+     - The throughput figure was taken from the spacing of ``cln_valid``, so
+       it read 8 even when every pass gave a zero estimate (row 13).
+     - serious
+     - The workload runs at the minimum interval, the figure counts only
+       passes with a real estimate, and ``CNT_ZERO`` must not move during the
+       measurement. The limit stays at 8 cycles a sample.
+     - bench ``workload``: ``cycles_per_sample`` and ``CNT_ZERO`` on both
+       sides of the window
+   * - 18
+     - Counts stayed at their 16-coefficient values: the recall's done point
+       at 272 cycles with the last ``P`` write at ``E + 157``, 192 ``pi`` reads
+       for 144 entries, and an update that started after the 192nd read.
+     - minor
+     - Each is derived from ``NUM_COEF``. A hit ends at
+       ``E + NUM_COEF**2 + 16``, which is ``E + 160`` at 12.
+     - bench ``cache``: every ``evt_done`` cycle against the model, hit then
+       miss around ``E + 160``, and ``reseed_cycles``; the ``pi`` read count
+       and the update start are not seen at the ports

@@ -6,7 +6,7 @@ from pathlib import Path
 
 from . import arith
 from .arith import NUM_COEF, NTERM
-from .pimc_model import Block, KNOBS_LOW
+from .pimc_model import Block, KNOBS_LOW, RECALL_DONE
 from .scenario import (CMD, CNT_FIFO_DROP, CNT_REF_DROP, CNT_RESEED, CNT_STALE, CNT_UL_DROP, CNT_UPDATE, CNT_ZERO,
                        CTRL, ID, MARK_IDLE_FROM, MARK_IDLE_TO, MARK_MEASURE_FROM, MARK_MEASURE_TO, SAVE_BIN,
                        SAVE_SIG, STATUS, Builder, coef, ctrl, evaluate, hclk_start, tag_bin, tag_sig, tick_at, tick_before,
@@ -65,6 +65,25 @@ def save_during_update(builder, after, entry, sig, power_bin):
     result = probe(builder)
     later = [c for c in result.captures if c > command]
     return later[0] + 1000 if later else command + 2000
+
+
+def coefs_after_release(builder, after, gap=60):
+    """Read every coefficient once the first update released after a tick is active; returns the tick after the
+    reads."""
+    name = builder.scenario.name
+    result = probe(builder)
+    release = next((r for r in result.releases if r > after), None)
+    if release is None:
+        raise ValueError(f"{name}: no update is released after {after}")
+    first = release + 40
+    last = first + gap * (NUM_COEF - 1) + 60
+    if any(release < b <= last for b in result.releases + result.commits + result.dones):
+        raise ValueError(f"{name}: the coefficients read from {first} change before {last}")
+    if any(first - gap <= tr.start <= last for tr in builder.scenario.transfers):
+        raise ValueError(f"{name}: the coefficient reads from {first} share the bus with another transfer")
+    if active_coefs(builder, first) != active_coefs(builder, last):
+        raise ValueError(f"{name}: a ramp moves the coefficients read from {first}")
+    return builder.reads(first, ALL_COEFS, gap)
 
 
 def active_coefs(builder, tick):
@@ -153,7 +172,7 @@ def saturated_estimates(builder, t, count, candidates=200):
 
     # aim of the section, checked on the model's own output
     result = probe(builder)
-    seen = {u: arith.unpack32(word)[1] for u, _, word in result.cln if start <= u <= t}
+    seen = {u: arith.unpack32(word)[1] for u, _, word, _ in result.cln if start <= u <= t}
     hits = sum(1 for u, q in expected if seen.get(u) == q)
     if hits < count // 2:
         raise ValueError(f"pairing: only {hits} of {count} passes have a saturated Q estimate")
@@ -172,7 +191,15 @@ def workload():
     b.mark(start + 200, MARK_MEASURE_FROM)
     b.mark(end, MARK_MEASURE_TO)
 
-    done = save_between_captures(b, c0 + 2300, 0, SIG_A, 40)
+    # zero-estimate count before the measurement, and after it below
+    b.read(start + 140, CNT_ZERO, zero_read=1)
+
+    # coefficients after each of the first three updates
+    t = start
+    for n in range(3):
+        t = coefs_after_release(b, t)
+
+    done = save_between_captures(b, t + 100, 0, SIG_A, 40)
     done = save_between_captures(b, done + 1200, 1, SIG_A, 80)
     result = probe(b)
     first = clear_slot(result.captures, done + 1500, before=20, after=20)
@@ -181,6 +208,13 @@ def workload():
     second = clear_slot(result.captures, first + 5000, before=20, after=20)
     b.event(second, SIG_A, 40)
     b.event(second + 4000, SIG_C, 7)
+    if second + 4500 > end:
+        raise ValueError(f"workload: traffic ends at {end}, events run to {second + 4000}")
+    b.read(end + 100, CNT_ZERO, zero_read=2)
+    result = probe(b)
+    zero = [tr.rdata for tr in result.transfers if tr.zero_read]
+    if len(zero) != 2 or zero[0] != zero[1]:
+        raise ValueError(f"workload: the zero-estimate count moves during the measurement: {zero}")
     b.reads(end + 300, [STATUS, CNT_UPDATE, CNT_RESEED, CNT_ZERO, CNT_UL_DROP, CNT_FIFO_DROP, CNT_STALE,
                         CNT_REF_DROP, tag_bin(0), tag_bin(1)] + ALL_COEFS[:4])
     b.finish(end + 1300)
@@ -252,6 +286,32 @@ def pairing():
         tick += 8
     t = tick + 150
 
+    # pairs and uplink samples inside the minimum interval
+    # Pairs and samples come 6 cycles apart, then one of each 7 cycles after an accepted one and the next 8 cycles
+    # after that accepted one. The interval counts from the last accepted pair or sample.
+    t = b.reads(t, [CNT_REF_DROP, CNT_UL_DROP])
+    before = probe(b).transfers[-2:]
+    tick = t
+    for n in range(24):
+        b.ref(tick, b.sample(), b.sample())
+        b.ul(tick + 24, b.sample(0.2))
+        tick += 6
+    tick += 100
+    for n in range(6):
+        b.ref(tick, b.sample(), b.sample())
+        b.ref(tick + 7, b.sample(), b.sample())
+        b.ref(tick + 8, b.sample(), b.sample())
+        b.ul(tick + 24, b.sample(0.2))
+        b.ul(tick + 31, b.sample(0.2))
+        b.ul(tick + 32, b.sample(0.2))
+        tick += 40
+    t = b.reads(tick + 100, [CNT_REF_DROP, CNT_UL_DROP])
+    after = probe(b).transfers[-2:]
+    drops = [y.rdata - x.rdata for x, y in zip(before, after)]
+    if drops != [18, 18]:
+        raise ValueError(f"pairing: {drops} pairs and samples dropped for spacing, not 18 of each")
+    t += 100
+
     # FIFO overflow, stale sets, then recovery
     t = b.traffic(t, 12, ul=False)
     t = b.traffic(t + 40, 30) + 150
@@ -314,7 +374,9 @@ def cache():
         t += 340
 
     # superseding, hit then miss
-    for spacing in [1, 2, 3, 4, 5, 10, 50, 100, 150, 200, 250, 266, 267, 268, 269, 270, 271, 272, 273, 280]:
+    spacings = ([1, 2, 3, 4, 5, 10, 50, 100] + [RECALL_DONE - k for k in (122, 72, 22)]
+                + [RECALL_DONE + k for k in range(-6, 2)] + [RECALL_DONE + 8])
+    for spacing in spacings:
         b.event(t, SIG_A, 20 + spacing % 7)
         b.event(t + spacing, SIG_D, 1)
         t += spacing + 300
@@ -324,7 +386,7 @@ def cache():
         b.event(t, SIG_D, 1)
         b.event(t + spacing, SIG_A, 37)
         t += spacing + 300
-    for spacing in [1, 3, 4, 100, 268, 269, 270]:
+    for spacing in [1, 3, 4, 100, RECALL_DONE - 4, RECALL_DONE - 3, RECALL_DONE - 2]:
         b.event(t, SIG_A, 12)
         b.event(t + spacing, SIG_A, 44)
         t += spacing + 300
@@ -339,7 +401,7 @@ def cache():
     b.event(t, SIG_A, 15)
     b.event(t + 50, SIG_E, 1)
     b.event(t + 60, SIG_E, 2)
-    b.event(t + 250, SIG_A, 30)
+    b.event(t + RECALL_DONE - 22, SIG_A, 30)
     t += 700
 
     # an interpolated recall left in place for an update
@@ -359,8 +421,8 @@ def cache():
         t += 700
     if t > traffic_end - 500:
         raise ValueError(f"cache: traffic ends at {traffic_end}, events run to {t}")
-    b.reads(traffic_end + 300, [CNT_RESEED, CNT_UPDATE, STATUS])
-    b.finish(traffic_end + 800)
+    b.reads(traffic_end + 1100, [CNT_RESEED, CNT_UPDATE, STATUS])
+    b.finish(traffic_end + 1600)
     return b
 
 
@@ -375,7 +437,7 @@ def save_run():
     b.read(c0 + 200, CMD)
     b.read(c0 + 260, tag_bin(3))
     b.set_channel(0.4)
-    traffic_end = b.traffic(c0 + 400, 2300)
+    traffic_end = b.traffic(c0 + 400, 2500)
 
     # save in traffic, with refusals while it runs
     result = probe(b)
@@ -395,11 +457,11 @@ def save_run():
         b.read(capture + 500, CNT_UPDATE)
     t += 3600
 
-    # recall of that entry, and a save refused during the recall
+    # recall of that entry, a save refused during the recall, and the update after it
     b.event(t, SIG_A, 20)
     b.write(t + 100, CMD, (1 << 8) | 6)
     b.read(t + 160, STATUS)
-    t += 600
+    t = coefs_after_release(b, t) + 100
 
     # an event during a save
     result = probe(b)
@@ -429,7 +491,7 @@ def save_run():
     result = probe(b)
     tick = clear_slot(result.captures, done, before=20, after=20)
     b.event(tick, SIG_B ^ 1, 64)
-    t = tick + 1500
+    t = coefs_after_release(b, tick) + 100
     if t > traffic_end - 200:
         raise ValueError(f"save: traffic ends at {traffic_end}, commands run to {t}")
 
@@ -449,15 +511,19 @@ def save_run():
     t = b.reads(t + 100, [STATUS, tag_bin(6)])
     b.write(t, CTRL, ctrl())
 
-    # traffic and the recalls of both
+    # traffic and the recalls of both, each followed by an update
     start = t + 200
-    t = b.traffic(start, 700)
+    t = b.traffic(start, 800)
     result = probe(b)
     first = clear_slot(result.captures, start + 1500, before=20, after=20)
     b.event(first, SIG_E, 70)
+    after = coefs_after_release(b, first)
     result = probe(b)
-    second = clear_slot(result.captures, first + 2000, before=20, after=20)
+    second = clear_slot(result.captures, after + 100, before=20, after=20)
     b.event(second, SIG_D ^ 1, 33)
+    after = coefs_after_release(b, second)
+    if after > t:
+        raise ValueError(f"save: traffic ends at {t}, reads run to {after}")
     t = b.reads(t + 300, [CNT_UPDATE, CNT_RESEED, STATUS])
     b.finish(t + 200)
     return b
@@ -504,7 +570,8 @@ def ahb():
     c0 = b.power_on()
 
     # reset values, four to a burst
-    addrs = ([ID, CTRL, STATUS, CMD, SAVE_SIG, SAVE_BIN] + [tag_sig(e) for e in range(8)]
+    # STATUS goes first so that its read lands inside the P initialisation at every NUM_COEF.
+    addrs = ([STATUS, ID, CTRL, CMD, SAVE_SIG, SAVE_BIN] + [tag_sig(e) for e in range(8)]
              + [tag_bin(e) for e in range(8)] + COUNTER_ADDRS + ALL_COEFS)
     t = c0 + 5
     for i in range(0, len(addrs), 4):
@@ -674,7 +741,7 @@ def reset_core():
     release = b.core_reset(t + 100, 200) - 2
     b.read(t + 160, SAVE_SIG, mode="during")
     b.write(t + 230, SAVE_SIG, 1, mode="during")
-    t = b.reads(release + 100, [SAVE_SIG, STATUS])
+    t = b.reads(release + 20, [SAVE_SIG, STATUS])
 
     # traffic after all of it
     end = b.traffic(t + 300, 400)
@@ -739,7 +806,7 @@ def reset_both(seed):
         b.write(start, SAVE_SIG, 0x99990000 + k, mode="lost", fab_reset_at=k, fab_reset_len=4)
         fall = tick_at(hclk_start(start) + 2.5 * k) + rng.randint(0, 2)
         release = b.core_reset(fall, 16) - 2
-        b.reads(release + 60, [SAVE_SIG, CTRL, STATUS])
+        b.reads(release + 60, [STATUS, SAVE_SIG, CTRL])
         t = release + 300
 
     t = b.traffic(t, 1300)

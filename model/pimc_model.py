@@ -4,16 +4,17 @@ import copy
 from dataclasses import dataclass, field
 
 from . import arith
-from .arith import NUM_COEF, NTERM
+from .arith import NUM_COEF
 
 # SPECIFICATION CONSTANTS
 BASIS_LATENCY = 16
 PASS_LATENCY = 16
-REF_SPACING = 8
+SAMPLE_INTERVAL = 8
 UPDATE_PERIOD = 1024
 RELEASE_DELAY = 960
 SAVE_WAIT = 1100
-RECALL_DONE = 272
+P_ENTRIES = NUM_COEF * NUM_COEF
+RECALL_DONE = P_ENTRIES + 16
 MISS_DONE = 4
 MATCH_DELAY = 3
 ENTRIES = 8
@@ -31,7 +32,8 @@ COUNTERS = ["zero", "ul_drop", "fifo_drop", "stale", "ref_drop", "update", "rese
 COUNTER_ADDR = {0x060 + 4 * i: name for i, name in enumerate(COUNTERS)}
 
 # Timing the specification leaves open: each run of the case generator is repeated with both ends.
-KNOBS_LOW = {"ahb_delay": 4, "save_copy": 300, "self_read": 270, "p_init": 257}
+# The low ends are the P_ENTRIES reads or writes that each of them needs at least.
+KNOBS_LOW = {"ahb_delay": 4, "save_copy": P_ENTRIES, "self_read": P_ENTRIES, "p_init": P_ENTRIES + 1}
 KNOBS_HIGH = {"ahb_delay": 48, "save_copy": 960, "self_read": 700, "p_init": 320}
 
 
@@ -56,6 +58,7 @@ class Transfer:
     after_release: int = -1         # hclk cycles after ahb_hresetn rises
     record: bool = False
     cond: bool = False
+    zero_read: int = 0              # 1, 2: CNT_ZERO read before and after the throughput measurement
     # filled by the model
     resp: int = 0                   # 0 OKAY, 1 ERROR, 2 either, 3 not judged
     rdata: int = 0
@@ -464,7 +467,7 @@ class Block:
         else:
             out = d
             self.count["zero"] = sat_inc(self.count["zero"])
-        self.out_cln.append((tick, tick + PASS_LATENCY, arith.pack32(out)))
+        self.out_cln.append((tick, tick + PASS_LATENCY, arith.pack32(out), int(valid)))
 
         if (valid and self.rls_en and c >= self.next_update and self.recall is None
                 and not self.save_holds_capture(c)):
@@ -487,7 +490,7 @@ class Block:
             return
         self.seq = (self.seq + 1) & 0xFF
         if valid_a and valid_b:
-            if self.last_pair is None or c - self.last_pair >= REF_SPACING:
+            if self.last_pair is None or c - self.last_pair >= SAMPLE_INTERVAL:
                 self.last_pair = c
                 terms = arith.basis(arith.unpack32(a_word), arith.unpack32(b_word))
                 self.pushes[c + BASIS_LATENCY] = (c, self.seq, terms)
@@ -578,7 +581,7 @@ class Block:
             self.save_step(c)
             self.event_step(c, evt)
             if ul is not None:
-                if self.last_ul is None or c - self.last_ul >= NTERM:
+                if self.last_ul is None or c - self.last_ul >= SAMPLE_INTERVAL:
                     self.last_ul = c
                     self.pass_step(c, tick, ul)
                 else:

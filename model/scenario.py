@@ -5,8 +5,8 @@ import random
 from pathlib import Path
 
 from . import arith
-from .arith import NUM_COEF, NTERM
-from .pimc_model import Block, CaseError, Scenario, Transfer, KNOBS_HIGH, KNOBS_LOW
+from .arith import NUM_COEF
+from .pimc_model import Block, CaseError, Scenario, Transfer, KNOBS_HIGH, KNOBS_LOW, SAMPLE_INTERVAL
 
 # STIMULUS KINDS
 KIND_REF = 0x01
@@ -190,8 +190,8 @@ class Builder:
             if ul:
                 shift = self.rng.randint(0, wander) if wander else 0
                 at = tick + lag + shift
-                if last_ul is not None and at - last_ul < NTERM:
-                    at = last_ul + NTERM
+                if last_ul is not None and at - last_ul < SAMPLE_INTERVAL:
+                    at = last_ul + SAMPLE_INTERVAL
                 self.ul(at, word)
                 last_ul = at
             step = spacing
@@ -221,6 +221,9 @@ def transfer_key(tr):
 
 def evaluate(scenario):
     """Run the model at every variant of the open timing; the expectations must not depend on it."""
+    starts = [tr.start for tr in scenario.transfers]
+    if starts != sorted(starts):
+        raise CaseError(f"{scenario.name}: transfers are not listed in the order of their start ticks")
     results = []
     for knobs in VARIANTS:
         results.append(Block(knobs).run(copy.deepcopy(scenario)))
@@ -275,7 +278,8 @@ def transfer_lines(transfers):
                    | ((tr.fab_reset_len & 0xF) << 28))
         where = ((max(tr.after_release, 0) & 0xFFFF) << 16) | (tr.addr & 0xFFFF)
         value = ((tr.start << 224) | (control << 192) | (where << 160) | ((tr.wdata & 0xFFFFFFFF) << 128)
-                 | ((tr.rdata & tr.mask) << 96) | (tr.mask << 64) | ((tr.alt & 0xFFFFFFFF) << 32))
+                 | ((tr.rdata & tr.mask) << 96) | (tr.mask << 64) | ((tr.alt & 0xFFFFFFFF) << 32)
+                 | tr.zero_read)
         lines.append(f"{value:064x}")
     lines.append(f"{END_WORD << 224:064x}")
     return lines
@@ -287,7 +291,8 @@ def write_case(directory, name, scenario, result):
     files = {
         "stim": stim_lines(scenario),
         "ahb": transfer_lines(result.transfers),
-        "cln": [f"{(u << 64) | (t << 32) | d:024x}" for u, t, d in result.cln] + [f"{END_WORD << 32:024x}"],
+        "cln": [f"{(valid << 96) | (u << 64) | (t << 32) | d:032x}" for u, t, d, valid in result.cln]
+               + [f"{END_WORD << 32:032x}"],
         "evt": [f"{(e << 64) | (t << 32) | h:024x}" for e, t, h in result.evt] + [f"{END_WORD << 32:024x}"],
     }
     for suffix, lines in files.items():

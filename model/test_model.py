@@ -6,7 +6,7 @@ import sys
 from . import arith
 from .arith import NUM_COEF, NTERM
 from .pimc_model import Block, KNOBS_LOW
-from .scenario import CTRL, Builder, ctrl
+from .scenario import CMD, CTRL, SAVE_BIN, SAVE_SIG, Builder, ctrl
 
 
 def test_rne():
@@ -63,7 +63,8 @@ def test_output():
     assert arith.cleaned((0, 0), coefs, tap, tap) == (2000, 1000)
     big = [(32767, 32767)] * NUM_COEF
     taps = [(32767, -32768)] * NTERM
-    assert arith.cleaned((-32768, 32767), big, taps, taps) == (-32736, 32767)
+    # each product is -32767 in I, so the estimate is -32767 * NUM_COEF / 2**14
+    assert arith.cleaned((-32768, 32767), big, taps, taps) == (-32768 + arith.rne(32767 * NUM_COEF, 14), 32767)
     taps = [(32767, 32767)] * NTERM
     assert arith.cleaned((-32768, 5), big, taps, taps) == (-32768, 5)
     assert arith.cleaned((7, 9), big, taps, taps, cancel=False) == (7, 9)
@@ -163,7 +164,7 @@ def test_pass_timing():
     b.traffic(c0 + 100, 4, lag=24)
     b.finish(c0 + 300)
     result = run_block(b)
-    assert [t - u for u, t, _ in result.cln] == [16] * 4
+    assert [t - u for u, t, _, _ in result.cln] == [16] * 4
     assert result.cln[0][0] == c0 + 124
 
 
@@ -193,6 +194,32 @@ def test_event_timing():
     b.finish(c0 + 300)
     result = run_block(b)
     assert result.evt == [(c0 + 10, c0 + 14, 0), (c0 + 102, c0 + 106, 0)]
+
+
+def test_sample_spacing():
+    b = Builder("t", 8)
+    c0 = b.power_on()
+    for offset in (0, 6, 8, 15, 16):
+        b.ul(c0 + 100 + offset, 0x1000)
+    for offset in (0, 7, 8):
+        b.ref(c0 + 200 + offset, 0x1000, 0x1000)
+    b.finish(c0 + 400)
+    block = Block(KNOBS_LOW)
+    result = block.run(b.scenario)
+    assert [u - c0 - 100 for u, _, _, _ in result.cln] == [0, 8, 16]
+    assert block.count["ul_drop"] == 2 and block.count["ref_drop"] == 1
+
+
+def test_recall_done():
+    b = Builder("t", 9)
+    c0 = b.power_on()
+    b.write(c0 + 400, SAVE_SIG, 5)
+    b.write(c0 + 460, SAVE_BIN, 3)
+    b.write(c0 + 520, CMD, 0x100)
+    b.event(c0 + 3000, 5, 3)
+    b.finish(c0 + 3400)
+    result = run_block(b)
+    assert result.evt == [(c0 + 3000, c0 + 3000 + NUM_COEF * NUM_COEF + 16, 1)], result.evt
 
 
 def main():

@@ -92,7 +92,7 @@ module fjord_pimc_tb;
   // CASE FILES
   logic [127:0] stim_mem [STIM_DEPTH];
   logic [255:0] ahb_mem [AHB_DEPTH];
-  logic [95:0] cln_mem [CLN_DEPTH];
+  logic [127:0] cln_mem [CLN_DEPTH];
   logic [95:0] evt_mem [EVT_DEPTH];
 
   string test_name;
@@ -215,6 +215,8 @@ module fjord_pimc_tb;
   int measure_last;
   int measure_count;
   bit measuring;
+  bit zero_probe_seen [2];
+  logic [31:0] zero_probe_data [2];
   int worst_latency;
   int worst_reseed;
   real idle_from_ns;
@@ -317,11 +319,13 @@ module fjord_pimc_tb;
     end
     if (cln_valid === 1'b1) begin
       held_cln = cln_data;
-      if (measuring) begin
-        if (measure_count == 0) measure_first = tick;
-        measure_last = tick;
-        measure_count = measure_count + 1;
-      end
+    end
+
+    // throughput, from passes with a real estimate only
+    if (want_cln && cln_valid === 1'b1 && cln_mem[cln_ptr - 1][96] && measuring) begin
+      if (measure_count == 0) measure_first = tick;
+      measure_last = tick;
+      measure_count = measure_count + 1;
     end
 
     // event results
@@ -363,6 +367,8 @@ module fjord_pimc_tb;
     measure_last = 0;
     measure_count = 0;
     measuring = 1'b0;
+    zero_probe_seen = '{1'b0, 1'b0};
+    zero_probe_data = '{32'd0, 32'd0};
     worst_latency = 0;
     worst_reseed = 0;
     idle_from_ns = 0.0;
@@ -453,6 +459,10 @@ module fjord_pimc_tb;
       fail($sformatf("transfer %0d %s addr %03h at tick %0d expected %s got %s", index, control[3] ? "write" : "read",
                      d[171:160], d[255:224], want == 2'd0 ? "OKAY" : "ERROR", resp ? "ERROR" : "OKAY"));
       return;
+    end
+    if (d[1:0] != 2'd0 && resp === 1'b0 && !control[3]) begin
+      zero_probe_seen[d[1]] = 1'b1;
+      zero_probe_data[d[1]] = rdata;
     end
     if (resp === 1'b0 && !control[3] && mask != 0) begin
       logic [31:0] expect_data;
@@ -644,6 +654,12 @@ module fjord_pimc_tb;
     if (xfers_done != ahb_count) fail($sformatf("%0d of %0d transfers completed", xfers_done, ahb_count));
     if (stim_ptr != stim_count) fail($sformatf("stimulus stopped at record %0d of %0d", stim_ptr, stim_count));
     if (measure_count > 1) begin
+      if (!zero_probe_seen[0] || !zero_probe_seen[1]) begin
+        fail("CNT_ZERO not read on both sides of the throughput measurement");
+      end else if (zero_probe_data[0] !== zero_probe_data[1]) begin
+        fail($sformatf("CNT_ZERO moved from %0d to %0d during the throughput measurement", zero_probe_data[0],
+                       zero_probe_data[1]));
+      end
       $display("FIGURE cycles_per_sample %0.3f", real'(measure_last - measure_first) / real'(measure_count - 1));
     end
     if (worst_latency > 0) $display("FIGURE latency_cycles %0d", worst_latency);
