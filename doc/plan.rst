@@ -614,9 +614,11 @@ Scan
 ----
 
 Flops are scanned by swapping each flop for its scan twin (SDFH) in the
-database and stitching by location: eight chains in the core domain and one
-(``scan_in[8]`` to ``scan_out[8]``) in the fabric domain, each under 1,500
-flops. Chains never mix clocks, never end on a synchronizer's first stage, and
+database and stitching by location: twelve chains in the core domain
+(``scan_in[0]`` to ``scan_in[11]``) and one (``scan_in[12]`` to
+``scan_out[12]``) in the fabric domain, each under 1,500 flops. With 16,564
+flops the core chains hold about 1,370 each.
+Chains never mix clocks, never end on a synchronizer's first stage, and
 follow clock-gate branches where location allows. SRAMs are outside the
 chains. The flow's constraints leave ``scan_en`` free, because a clock gate
 whose test pin is held at 1 passes no edge in the timer and shift paths would
@@ -657,6 +659,64 @@ Units
    * - wrappers
      - ``pimc_sram_256x64``, ``pimc_sram_256x128``, ``pimc_sram_128x64``,
        ``pimc_clock_gate``, ``pimc_sync``, ``pimc_reset_sync``
+
+Size
+----
+
+The requirements estimate about 49,000 placed cells and let ``NUM_COEF`` be
+set from 12 to 16 to come nearest. We set 12. The same RTL synthesises to
+88,511 cells at 16 and 84,020 at 12 (16,564 flops), because only the RLS
+engine's vectors, the bank's four sets and the cache's weight slots scale with
+``NUM_COEF``. The lanes, the basis unit, the cache's interpolation channels,
+the RLS lane and its reciprocal, and the P buffers do not.
+
+The table gives the placed cells of each unit in ``r09`` (``5_place.odb``,
+83,367 cells besides taps, repair buffers counted with the unit they serve)
+against the plan's estimate for the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed
+     - plan
+   * - ``u_rls``
+     - 32,905
+     - 19,000
+   * - ``u_cache``
+     - 13,749
+     - 6,000
+   * - ``u_bank``
+     - 8,998
+     - 7,000
+   * - ``u_basis``
+     - 7,747
+     - 7,000
+   * - ``u_lane0``, ``u_lane1``
+     - 9,772
+     - 8,000
+   * - ``u_regressor``
+     - 2,585
+     - 1,800
+   * - ``u_output``
+     - 2,181
+     - 700
+   * - ``u_regs``, ``u_bridge``, ``u_ahb``, reset synchronizers
+     - 2,163
+     - 2,000
+   * - SRAM wrappers
+     - 3,267
+     - 6,000
+
+Most of the difference is in the RLS engine and the cache. The plan counted
+their storage low: the engine holds ``x``, ``w``, ``k`` and ``pi`` as
+registers (the ``k`` ring alone is 768 flops at 12) besides two ping-pong P
+buffers of eight 64-bit entries, and the kit has no enable flop, so every
+held register needs a clock gate or a hold multiplexer. The cache's
+interpolation runs two 32-bit channels with their own multipliers. Nothing
+is added or left out to reach a count. The locked planned size (98,000
+cells) is the figure that sign-off holds synthesis to, at most 1.5 times it,
+and is not a requirement.
 
 Floorplan
 ---------

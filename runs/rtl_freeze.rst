@@ -1,10 +1,23 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``487de2a``. The files under ``rtl/`` have not
-changed since. From here on, an RTL change needs a reason from a report, a
-review finding or a failing test, and that reason is written in its commit
-message and in a run record here.
+The RTL is frozen at commit ``d10e95b``, with ``NUM_COEF`` at 12. The files
+under ``rtl/`` have not changed since. From here on, an RTL change needs a
+reason from a report, a review finding or a failing test, and that reason is
+written in its commit message and in a run record here.
+
+An earlier freeze at ``487de2a`` held ``NUM_COEF`` at 16. The fourth pass
+(``r08``) placed 99,279 cells from it against the requirements' estimate of
+about 49,000, and the requirements let the coefficient count go down to 12 to
+come nearer, so we set 12. The change also fixed the faults that the review of
+the 12-coefficient design found (``doc/design_review.rst``, rows 13 to 18):
+one function from entry (i, j) of P to its word for every access, the P
+update over 78 entries with a partial last group, saves that complete on their
+entry count, saves and recalls of all 144 entries, a recall done point that
+follows ``NUM_COEF`` (160 cycles), and one 8-cycle minimum interval for
+references and uplink. The RLS engine's operand selects became registered
+one-hot signals, decoded a cycle early, because the worst setup paths of
+``r08`` ran from ``u_rls.phase`` into the lane's operand registers.
 
 State at the freeze
 -------------------
@@ -16,29 +29,30 @@ State at the freeze
      - value
      - from
    * - bench
-     - 11 of 11 runs pass, 8 cycles a sample, latency 16, reseed 272
-     - ``make bench`` at ``487de2a``
+     - 15 of 15 items pass, 8 cycles a sample, latency 16, reseed 160
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at
+       ``e2cfbc9`` (RTL of ``d10e95b``)
    * - coverage
-     - 98.8% of lines (1,792 of 1,814), 97.5% of branches (729 of 748),
-       limit 90%
-     - ``signoff --only coverage`` on the RTL of ``487de2a`` with the cases
-       of ``1e8aeb6``
+     - 99.1% of lines, 97.8% of branches, limit 90%
+     - the same run
    * - mutants
-     - 26 of 30 over all modules, 17 of 20 in control
-     - the same run, ``--only mutants``
+     - 26 of 30 over all modules, 16 of 20 in control
+     - the same run
+   * - other sizes
+     - the bench passes at ``NUM_COEF`` 14 (reseed 212) and 16 (reseed 272)
+     - ``make bench-sizes``, outside CI
    * - synthesis
-     - 86,739 cells
-     - ``build/fjord_pimc/reports/synth_stat.txt`` at ``0ede2d7``
+     - 84,020 cells, 16,564 flops (88,511 at 16 from the same RTL)
+     - ``make synth`` at ``d10e95b``
    * - placement, ideal clocks
-     - worst setup -27.8 ps (func, SS), +588.3 ps (shift)
-     - ``make place`` at ``0ede2d7``
-   * - clock tree, propagated
-     - worst setup +10.6 ps (SS), hold +12.9 ps (FF)
-     - ``make cts`` at ``0ede2d7``
+     - worst setup -49.0 ps (func, SS), in the basis unit's narrowing
+     - ``r09``, ``5_place``
 
-The last RTL change (``487de2a``) took ``evt_valid`` out of the RLS engine's
-clock-gate enables. In ``r04`` those enables failed setup by 222 ps after the
-clock tree. After the change the worst setup slack after the tree is +10.6 ps.
+Of the survivors, seven are the ones that the freeze at 16 listed as
+unobservable at the ports. The eighth, control mutant 99 in ``pimc_rls``, makes
+the engine wait in its idle phase instead of the snoop phase while it still
+enters the error phase in the same cycle. No test kills it, and
+``doc/verification.rst`` gives the reason.
 
 Outline
 -------
@@ -54,13 +68,15 @@ macros at an aspect ratio of 1.5. For the frozen netlist that gives:
      - height (um)
      - area (um2)
    * - die
-     - 234.144
-     - 156.600
-     - 36,667.0
-   * - core
-     - 231.984
+     - 231.282
      - 154.440
-     - 35,827.6
+     - 35,719.2
+   * - core
+     - 229.122
+     - 152.280
+     - 34,890.7
 
-The die area is now a goal of the sign-off configuration
-(``die_area_um2`` at most 36,667).
+The settings hold this core (``FLOORPLAN_CORE_WIDTH`` and
+``FLOORPLAN_CORE_HEIGHT``), and the sign-off configuration holds the die area
+as its goal (``die_area_um2`` at most 35,720), below the 36,667 um2 of the
+freeze at 16.
