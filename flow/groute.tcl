@@ -100,7 +100,9 @@ foreach inst [$block getInsts] {
 puts $report "clock tree cells held: $tree_cells"
 
 # The split and the supply connections of its copies change nets behind the estimator, which then refuses
-# the repairs (EST-0104) until the parasitics are estimated again.
+# the repairs (EST-0104). A global-route estimate leaves its list of changed nets as it is, and a
+# placement estimate empties it.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
