@@ -85,13 +85,13 @@ puts $report "clock-pin slew: $split nets split"
 report_clock_balance $report $::env(CTS_CORNERS)
 elapsed {clock-pin slew}
 
-# The repairs below leave the clock tree alone: in r08 they swapped two of the three root buffers to
-# SLVT, and the two halves of the tree drifted 21 ps apart.
+# The repairs below leave the clock tree's buffers alone: in r08 they swapped two of the three root buffers
+# to SLVT, and the two halves of the tree drifted 21 ps apart. The gates stay free, since their enable
+# and test inputs are data nets that the repairs may need to buffer.
 set tree_cells 0
 foreach inst [$block getInsts] {
-  set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
-  if {!([is_buffer $inst] || [is_gate $inst]) || [set iterm [$inst findITerm $output]] eq "NULL"} continue
-  set pin [sta::find_pin "[$inst getName]/$output"]
+  if {![is_buffer $inst] || [$inst findITerm Y] eq "NULL"} continue
+  set pin [sta::find_pin "[$inst getName]/Y"]
   if {$pin ne "NULL" && [sta::is_clock $pin]} {
     $inst setDoNotTouch 1
     incr tree_cells
