@@ -135,17 +135,37 @@ Power
 -----
 
 The supply pins are the block's M7 straps, which run the full core height.
-Each net has one strap every ``PDN_M7_PITCH``, ``PDN_M7_WIDTH`` wide. In
-``r08`` that was 10.8 and 0.544 um, with VSS centred at x = 3.78 + 10.8k um
-and VDD at x = 9.18 + 10.8k um.
+Each net has one strap every ``PDN_M7_PITCH`` (10.8 um), ``PDN_M7_WIDTH``
+(0.544 um) wide. The VDD straps are centred on the core, at
+x = 1.998 + 10.8k um (k = 0 to 21), and the VSS straps lie halfway between
+them, at x = 7.398 + 10.8k um (k = 0 to 20).
 
-The top must run M8 straps east-west across each instance, one VDD and one VSS
-every ``PDN_TOP_M8_PITCH``, at the rows that the grid stage writes as feed
-points (``reports/ir_sources.toml``, every M7/M8 crossing of a net). In
-``r08`` the pitch was 21.6 um, with VDD at y = 5.4 + 21.6k um and VSS at
-y = 16.2 + 21.6k um in block coordinates. The grid is being reworked for IR
-drop, so take the rows from the current build and not from this page. The
-rows are in block coordinates and follow the instance's orientation.
+The top must run M8 straps east-west across each instance, one VDD and one
+VSS every ``PDN_TOP_M8_PITCH`` (10.8 um), at exactly these rows in block
+coordinates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M8 strap centre lines
+     - straps
+     - crossings with the block's M7 pins
+   * - VDD
+     - y = 1.620 + 10.8k um, k = 0 to 14
+     - 15
+     - 330
+   * - VSS
+     - y = 7.020 + 10.8k um, k = 0 to 13
+     - 14
+     - 294
+
+The grid stage writes these rows to ``reports/top_straps.txt`` and every
+crossing to ``reports/ir_sources.toml``, and the sign-off configuration
+analyses the block's IR drop fed at those crossings. The rows follow the
+instance's orientation. They differ from ``r08``'s (21.6 um pitch, VDD at
+y = 5.4 + 21.6k um), which left the block's north-east corner 13.7 um from
+its nearest VDD feed point.
 
 The specification allows 3% static IR drop per rail. The drops of the two
 levels add, so the block takes 1.0% at the M7/M8 crossings and leaves 2.0% to
@@ -288,11 +308,10 @@ Scan
 
 The block has ``SCAN_CORE_CHAINS`` chains on ``core_clk`` and
 ``SCAN_FABRIC_CHAINS`` on ``ahb_hclk``, and the fabric chain takes the highest
-index of ``scan_in`` and ``scan_out``. In ``r08`` that was eight core chains
-of 2,277 to 2,280 flops and one fabric chain of 101 on ``scan_in[8]`` and
-``scan_out[8]``. The next pass changes the count and the lengths. The build's
-scan chains report gives each chain's order, and ``make scan-flush`` each
-chain's polarity (in ``r08`` all but chain 6 invert).
+index of ``scan_in`` and ``scan_out``. In ``r09`` that is twelve core chains
+of 1,371 and 1,372 flops and one fabric chain of 101 on ``scan_in[12]`` and
+``scan_out[12]``. The build's scan chains report gives each chain's order,
+and ``make scan-flush`` each chain's polarity.
 
 - In functional mode the top must hold ``scan_en`` at 0. The block's
   functional constraints hold it there by case analysis.

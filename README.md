@@ -87,11 +87,14 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-tests |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make cts`, `groute`, `route`, `eco`, `finish` | clock trees; global route with clock-pin slew buffers and repair; detailed route and extraction; the ECO round on the routed database; fill, netlist, SPEF and GDS |
+| `make cts`, `groute`, `route`, `eco`, `finish` | clock trees; global route with clock-pin slew splits and repair; detailed route and extraction; the ECO round on the routed database; fill, netlist, SPEF and GDS |
 | `make views` | GDS, LEF, Liberty (SS and FF, one corner a session), netlist, SPEF and SDC for the top |
+| `make check-views` | reads the LEF, each Liberty and the netlist back as the top does and compares them with the block |
 | `make signoff` | every stage from a clean build, the whole sign-off run, then the project's reports |
 | `make slvt-share`, `acc-loops`, `ir-share` | SLVT share, the accumulate loops' slack at SS, the block's IR share |
 | `make gate-reset`, `scan-flush`, `power-ratio` | four-state reset simulation of the netlist, a shift through every chain, idle against full-load power |
+| `make hold-cells` | the hold buffers of a database, by scan hop and functional path |
+| `make bench-sizes` | the bench at `NUM_COEF` 14 and 16, outside CI |
 
 The project's reports cover the targets that the sign-off command does not
 measure; each ends with a PASS or FAIL line and was seen to fail on a bad
