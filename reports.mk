@@ -1,4 +1,4 @@
-.PHONY: slvt-share acc-loops clock-slew ir-share hold-cells
+.PHONY: slvt-share acc-loops clock-slew clock-pins ir-share hold-cells
 
 # INPUTS
 # The targets read what exists and build nothing.
@@ -43,6 +43,15 @@ acc-loops:
 
 hold-cells:
 	$(call report_session,hold-cells,REPORT_DB=$(REPORT_DB) THREADS=1 $(OPENROAD) scripts/reports/hold_cells.tcl)
+
+# Every clock pin over sign-off's clock-pin slew limit at the typical corner, with the branch spread and
+# the port registers' window at that corner. A listing for diagnosis: sign-off judges the pins.
+CLOCK_PIN_CORNER  = TT
+CLOCK_PIN_SLEW_PS = 60
+
+clock-pins:
+	$(call report_session,clock-pins,REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) CORNER=$(CLOCK_PIN_CORNER) \
+	  CLOCK_PIN_SLEW_PS=$(CLOCK_PIN_SLEW_PS) THREADS=2 $(OPENROAD) scripts/reports/clock_pins.tcl)
 
 ir-share:
 	$(call report_session,ir-share,IR_DIR=$(IR_DIR) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) IR_SHARE_PCT=$(IR_SHARE_PCT) \
