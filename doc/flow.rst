@@ -142,16 +142,17 @@ own (``ICGx4``).
   driver on the same inputs takes the half of the loads further from the
   driver and stands at their centre. Both halves keep their number of
   stages, so the split adds no latency to some registers of a branch only,
-  as a buffer in series does. On the 12-coefficient placement this took the
-  pins over 50 ps at SS from 198 to 14 (three rounds, 115 nets).
+  as a buffer in series does. In the trials before ``r09``
+  (``runs/r09_fifth_pass.rst``) this took the pins over 50 ps at SS from 198
+  to 14 (three rounds, 115 nets).
 - Branch balance. Up to six rounds move whole gated branches by ``BUFx4``
   steps of about 20 ps towards a target at the slow corner. The target is the
   mean latency, raised to the latest branch that has no buffer of its own,
   less the 8 ps tolerance: such a branch (the SRAM read-data and write-data
   gates sit behind buffers that they share with other branches) can only be
-  matched by delaying the others. With the mean as the target, the worst
-  branch stayed 48 ps late; with the raised target it is 17.4 ps off, for
-  about 600 delay buffers and 40 ps more insertion delay.
+  matched by delaying the others. In the same trials the worst branch stayed
+  48 ps late with the mean as the target, and came to 17.4 ps off with the
+  raised target, for about 600 delay buffers and 40 ps more insertion delay.
 - Setup and hold are then repaired with margins of 10 and 15 ps.
 
 Global route

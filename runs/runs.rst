@@ -108,6 +108,18 @@ clocks and says little. Overflow and DRC come with routing.
      - 99,279
      - 15,510 (cells only)
 
+   * - ``r09_fifth_pass``
+     - RTL ``d10e95b`` (``NUM_COEF`` 12), flow ``e77663c`` from the global
+       route on
+     - detailed route (running when recorded); global route repaired
+     - +10.1 (SS, global route)
+     - 0.0
+     - -6.4 (FF, global route)
+     - 0
+     -
+     - 97,123
+     - 14,777 (cells only)
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r08`` (``signoff run ... --record`` through
 ``make signoff``).

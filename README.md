@@ -2,60 +2,55 @@
 
 FJORD-PIMC cancels passive intermodulation in one receive branch of a multiband
 FDD radio unit. It forms third- and fifth-order intermodulation terms from the
-band A and band B transmit references, estimates the PIM in the uplink with 16
+band A and band B transmit references, estimates the PIM in the uplink with 12
 complex coefficients on two multiply-accumulate lanes, and subtracts it, one
 cleaned sample every 8 cycles. An RLS engine adapts the coefficients every
-1,024 cycles, and a coefficient cache recalls a stored state within 272 cycles
+1,024 cycles, and a coefficient cache recalls a stored state within 160 cycles
 of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r08.png)
+![Placed fjord_pimc, cells coloured by unit: RLS engine red, cache purple, coefficient bank olive, basis blue, regressor cyan, lanes green, output brown, registers and bridge orange, SRAM wrappers pink, macros dark grey.](runs/placement.png)
 
-The picture is the routed layout of the fourth pass (`r08`), from the frozen
-RTL of `487de2a` and the flow of `87fce84`.
+The picture is the placement of the fifth pass (`r09`), the first on the
+12-coefficient design.
 
-**The design is not signed off.** The RTL is frozen at `487de2a`
-(`runs/rtl_freeze.rst`). The fourth pass (`r08`, `runs/r08_fourth_pass.rst`)
-is one `make signoff SIGNOFF_ARGS=--record` from a clean clone of `87fce84`:
-every stage to GDS, the whole sign-off run in both modes, the project's
-reports, then `make views`. Sign-off passed 24 checks; slack and clocks fail,
-each with its figure in `signoff/pending` (electrical failed only on its
-stale pending row, which is now removed). Hold is met at every corner.
-Setup misses by 19.4 ps at SS on 3 endpoints, from 102 ps of routed clock
-skew. The clock checks miss on port-register skew (83.3 ps against 50) and
-on clock-pin slew at 10 pins (86.8 ps against 60 at TT). The block's IR drop
-on VDD is 1.047% of the supply against its 1.0% share. The table's figures
-come from that pass. Since `87fce84` the ECO also swaps the drivers of nets
-over 288 ps of slew (`9f0032b`); run on the routed database of `r08` it
-swapped two drivers and left every sign-off figure as it was. Earlier
-passes: `r05`, `r06` and `r07` (`runs/runs.rst`).
+**The design is not signed off.** The RTL is frozen at `d10e95b`
+with `NUM_COEF` at 12 (`runs/rtl_freeze.rst`), which came down from 16 because
+the fourth pass (`r08`) placed 99,279 cells against the requirements' estimate
+of about 49,000. The design places 83,373 cells at 12; the specification's
+size section says where the difference from the estimate lies. The fifth pass
+(`r09`, `runs/r09_fifth_pass.rst`) has reached detailed routing: no overflow
+at global route, and on the global routes setup +10.1 ps at SS and hold
+-6.4 ps at FF on one endpoint, with the clock branches within 44.7 ps of the
+mean (91.2 ps in `r08`). Its sign-off run has not been made yet, so every
+layout target below still reads from `r08`, the 16-coefficient design, and
+none of them is claimed for the design at 12.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`) | sign-off `r08` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r08` | met |
-| event to reseeded state | at most 280 cycles | 272 (`bench_reseed_cycles`) | sign-off `r08` | met |
-| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | sign-off `r08` | met |
-| coverage | 90% of lines and branches | 98.8% lines, 97.5% branches (at the freeze) | sign-off `r08` passes | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% (at the freeze) | sign-off `r08` passes | met |
-| netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r08` | met |
-| setup at SS, OCV 5% | no negative slack | -19.4 ps (func, 3 endpoints, 29.8 ps in all) | sign-off `r08` | miss |
-| hold at SS, TT, FF | no negative slack | +1.8 ps at FF, func and shift | sign-off `r08` | met |
-| accumulate loops | close in one cycle at 1.0 GHz | +707.3 ps at SS, extracted | `make acc-loops` on `r08` | met |
-| clock-pin slew | 60 ps at TT | 86.8 ps, 10 of 18,332 pins over | sign-off `r08` | miss |
-| port-register skew | 50 ps at SS (sign-off) | 83.3 ps, 5 of 441 registers over | sign-off `r08` | miss |
-| signal slew, capacitance, fanout | 320 ps and the kit's limits | none over | sign-off `r08` | met |
-| SLVT share | at most 28% of cells | 0.61% of 99,279 | `make slvt-share` on `r08` | met |
-| static IR drop | 3% per rail (block share 1.0%) | sign-off ir passes; the block's VDD drop is 1.047%, VSS 0.562%, fed at the M7/M8 crossings | sign-off `r08` and `make ir-share` | miss (share) |
-| idle to full-load power | at most 15% | 6.76% (1.636 against 24.213 mW, extracted, clock tree included) | `make power-ratio` on `r08` | met |
-| four-state reset | no control output unknown | 14 of 14 known | `make gate-reset` on `r08` | met |
-| scan flush | every chain flushes | 9 of 9 chains | `make scan-flush` on `r08` | met |
-| size | about 49,000 placed cells | 99,279 placed (locked limit 98,000) | `r08` | miss, pending |
-| die area (goal since freeze) | at most 36,667 um2 | 36,667 um2 (fixed outline) | sign-off `r08` | met |
-| routing | no violation, no open | 0 router violations, no open net | sign-off `r08` | met |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r08` | met |
-| equivalence, crossings | pass | pass | sign-off `r08` | met |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | freeze run, `e2cfbc9` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | freeze run, `e2cfbc9` | met |
+| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | freeze run, `e2cfbc9` | met |
+| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | freeze run, `e2cfbc9` | met |
+| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | freeze run, `e2cfbc9` | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | freeze run, `e2cfbc9` | met |
+| netlist simulation | every run on both netlists | 22 of 22 items (`r08`, 16 coefficients) | sign-off `r08` | not yet run at 12 |
+| setup at SS, OCV 5% | no negative slack | `r08`: -19.4 ps; `r09` global route: +10.1 ps | sign-off `r08`, `r09` flow report | open |
+| hold at SS, TT, FF | no negative slack | `r08`: +1.8 ps at FF; `r09` global route: -6.4 ps at FF | sign-off `r08`, `r09` flow report | open |
+| accumulate loops | close in one cycle at 1.0 GHz | `r08`: +707.3 ps at SS, extracted | `make acc-loops` on `r08` | not yet run at 12 |
+| clock-pin slew | 60 ps at TT | `r08`: 86.8 ps, 10 pins over | sign-off `r08` | open |
+| port-register skew | 50 ps at SS (sign-off) | `r08`: 83.3 ps; `r09` global route: -50.3 to +26.4 ps at SS | sign-off `r08`, `r09` flow report | open |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | `r08`: none over | sign-off `r08` | not yet run at 12 |
+| SLVT share | at most 28% of cells | `r08`: 0.61% | `make slvt-share` on `r08` | not yet run at 12 |
+| static IR drop | 3% per rail (block share 1.0%) | `r08`: VDD 1.047% on the old grid; the grid is now centred at half the M8 pitch | `make ir-share` on `r08` | open |
+| idle to full-load power | at most 15% | `r08`: 6.76% | `make power-ratio` on `r08` | not yet run at 12 |
+| four-state reset | no control output unknown | `r08`: 14 of 14 known | `make gate-reset` on `r08` | not yet run at 12 |
+| scan flush | every chain flushes | `r08`: 9 of 9 chains | `make scan-flush` on `r08` | not yet run at 12 |
+| scan chains | under 1,500 flops | 12 core chains of 1,371 and 1,372, one fabric chain of 101 | `r09` stitch report, CI floorplan check | met |
+| size | about 49,000 placed cells (an estimate) | 83,373 placed at 12 (84,020 from synthesis, locked limit 98,000) | `r09` placement | see the specification's size section |
+| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | `r09` floorplan | met |
+| routing, DRC, LVS, equivalence, crossings | clean | `r08`: all pass | sign-off `r08` | not yet run at 12 |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
