@@ -4,7 +4,7 @@ FJORD-PIMC integration notes
 ``fjord_pimc`` is one flat hard block. The radio-unit top carries four
 instances, one per receive branch, and all four share one set of views. These
 notes give what the top needs to place, connect, power and time them. Every
-figure comes from the fourth pass (``r08``) unless another run is named, and
+figure comes from the fifth pass (``r09``) unless another run is named, and
 the block is not yet signed off (see the last section). Timing through the
 SRAMs rests on their typical-only models with a 10% derate, and their power
 is an assumed figure, so every figure that depends on them is an estimate.
@@ -44,22 +44,18 @@ LEF, each Liberty and the netlist have the same ports, directions and bus
 ranges, that the supply pins are in the LEF alone, that the abstract has the
 layout's outline and pin shapes, and that every Liberty setup, hold and
 clock-to-output figure matches the block's own port path at that corner within
-5 ps, bit by bit. It does not read the GDS, the SPEF or the SDC views. It fails
-on the views of ``r08``:
-
-- Both Liberty files carry ``VDD`` and ``VSS`` as signal inputs. They are
-  supply pins and belong in the LEF only.
-- The clock-to-output tables count the 5 fF port load of the block's
-  constraints twice, once in their base and again along their load axis. At
-  5 fF they read up to 8.2 ps later than the block at SS (138 figures over the
-  tolerance) and 3.9 ps later at FF. This is pessimistic for setup at the top.
-
-The input constraints and the clock latency agree exactly at both corners.
+5 ps, bit by bit. It does not read the GDS, the SPEF or the SDC views. On the
+views of ``r09`` it passes, with the worst arc 1.5 ps from the block's own
+path at SS and 1.4 ps at FF. On ``r08``'s views it failed: both Liberty
+files carried ``VDD`` and ``VSS`` as signal inputs, and the clock-to-output
+tables counted the 5 fF port load twice (8.2 ps late at SS). ``make views``
+now removes the supply pins from the models and takes the load out of the
+parasitics before it writes them.
 
 The Liberty models carry no on-chip variation, and they give one, the latest,
 clock-to-output figure. Against the block's own paths with the sign-off's 5%
 derates (and the views' ideal drivers), ``make check-views`` measured on
-``r08``:
+``r09``:
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +64,17 @@ derates (and the views' ideal drivers), ``make check-views`` measured on
      - SS
      - FF
    * - input setup
-     - 43.3 ps (``ref_a_valid``)
-     - 24.6 ps
+     - 44.4 ps (``evt_valid``)
+     - 29.1 ps
    * - input hold
-     - 38.9 ps (``scan_in[0]``)
+     - 39.5 ps (``scan_in[0]``)
      - 24.1 ps
    * - latest clock to output
-     - 29.8 ps (``evt_done``)
-     - 18.1 ps
+     - 39.1 ps (``evt_done``)
+     - 23.0 ps
    * - earliest clock to output, below the Liberty's figure
-     - 80.5 ps (``ahb_hreadyout``)
-     - 40.3 ps
+     - 83.6 ps (``ahb_hresp``)
+     - 42.7 ps
 
 The top's own 5% derate on cell delays adds about as much to the
 clock-to-output arcs (37 ps on 740 ps at SS). It does not reach the input
@@ -90,12 +86,11 @@ block's outputs.
 Outline and pins
 ----------------
 
-The die is 234.144 x 156.600 um with the core 1.08 um inside it on every side
+The die is 231.282 x 154.440 um with the core 1.08 um inside it on every side
 (``FLOORPLAN_CORE_WIDTH``, ``FLOORPLAN_CORE_HEIGHT`` and
 ``FLOORPLAN_CORE_MARGIN``). The six SRAMs stand in one row on the south edge,
 which has no pins. Pins are 0.024 um wide, four tracks apart, and groups are
-centred on the free part of their edge. The LEF gives every position, and the
-next pass will move them as the outline shrinks.
+centred on the free part of their edge. The LEF gives every position.
 
 .. list-table::
    :header-rows: 1
@@ -103,12 +98,12 @@ next pass will move them as the outline shrinks.
    * - edge
      - layer
      - ports, in order along the edge
-     - span in ``r08``
+     - span in ``r09``
    * - west
      - M4
      - ``ref_a_valid``, ``ref_a_data``, ``ref_b_valid``, ``ref_b_data``,
        ``ul_valid``, ``ul_data`` (south to north)
-     - y = 109.9 to 131.6 um
+     - y = 108.9 to 130.6 um
    * - north
      - M5
      - ``evt_valid``, ``evt_data``, ``evt_done``, ``evt_hit``,
@@ -116,12 +111,12 @@ next pass will move them as the outline shrinks.
        ``ahb_hsel``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``,
        ``ahb_haddr``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``,
        ``ahb_hresp``, ``ahb_hrdata`` (west to east)
-     - x = 97.8 to 132.9 um
+     - x = 96.3 to 131.5 um
    * - east
      - M4
      - ``cln_valid``, ``cln_data``, ``scan_en``, ``scan_in``, ``scan_out``
        (south to north)
-     - y = 114.8 to 126.9 um
+     - y = 113.0 to 126.6 um
    * - south
      -
      - none
@@ -169,12 +164,12 @@ its nearest VDD feed point.
 
 The specification allows 3% static IR drop per rail. The drops of the two
 levels add, so the block takes 1.0% at the M7/M8 crossings and leaves 2.0% to
-the top's M8, M9 and bumps. In ``r08`` the block dropped 1.047% on VDD, over
-its share, and 0.562% on VSS, both estimates that rest on the macro figures
-below.
+the top's M8, M9 and bumps. In ``r09`` the block's worst drop was 0.718% of
+the supply, an estimate that rests on the macro figures below (``r08``, on
+the earlier grid: 1.047% on VDD).
 
 For the top's IR analysis the macros are counted at these assumed figures,
-18.0 mW an instance. Sign-off put the whole instance at 44.7 mW in ``r08``
+18.0 mW an instance. Sign-off put the whole instance at 39.0 mW in ``r09``
 (typical corner, workload activity, macros included at these figures).
 
 .. list-table::
@@ -214,18 +209,17 @@ the spread.
      - registers after the pin, FF
      - mean at SS, TT, FF (sign-off)
    * - ``core_clk``
-     - 433.0 to 602.9 ps
-     - 253.6 to 371.8 ps
-     - 509.2, 379.9, 306.2 ps
+     - 526.3 to 667.7 ps
+     - 299.3 to 423.8 ps
+     - 577.0, 428.4, 343.1 ps
    * - ``ahb_hclk``
-     - 111.0 to 123.8 ps
-     - 66.5 to 73.8 ps
-     -
+     - 124.0 to 130.0 ps
+     - 73.5 to 76.9 ps
+     - 127.2, 93.9, 75.1 ps
 
 The registers on the block's ports must lie within 50 ps of that mean (5% of
-the core period). In ``r08`` they lay from -21.6 to +83.3 ps about the mean at
-SS, and the worst was 83.3 ps at SS, 64.4 ps at TT and 53.3 ps at FF. The top
-should allow for that spread until the block closes it.
+the core period). In ``r09`` the worst was 48.6 ps (sign-off), from -48.6 to
++30.4 ps about the mean at SS on the routed database before the ECO.
 
 Note that with ideal clocks OpenSTA takes the Liberty's clock tree delay off
 every arc of the instance ("macro clock tree delay"), as if the top's tree
@@ -325,7 +319,7 @@ and ``make scan-flush`` each chain's polarity.
 What is not signed off
 ----------------------
 
-``r08`` passed 24 sign-off checks and missed these, so the views come from a
+``r09`` passed 25 sign-off checks and missed these, so the views come from a
 layout that is not signed off:
 
 .. list-table::
@@ -333,22 +327,13 @@ layout that is not signed off:
 
    * - target
      - limit
-     - ``r08``
-   * - setup at SS, 5% OCV
+     - ``r09``
+   * - hold at SS, 5% OCV
      - no negative slack
-     - -19.4 ps on 3 endpoints in the RLS lane
-   * - port-register skew
-     - 50 ps at each corner
-     - 83.3 ps at SS
+     - -0.06 ps on one path, ``scan_in[3]`` into ``u_csnap.wdata_q[3]``
    * - clock-pin slew
      - 60 ps at TT
-     - 86.8 ps on 10 pins
-   * - the block's IR share
-     - 1.0% per rail
-     - 1.047% on VDD (estimate)
+     - 131.6 ps on 36 SRAM read-data registers
    * - size
-     - about 49,000 placed cells
-     - 99,279
-   * - scan chain length
-     - 1,500 flops
-     - 2,277 to 2,280
+     - about 49,000 placed cells (an estimate)
+     - 97,123 routed

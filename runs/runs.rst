@@ -110,16 +110,17 @@ clocks and says little. Overflow and DRC come with routing.
 
    * - ``r09_fifth_pass``
      - RTL ``d10e95b`` (``NUM_COEF`` 12), flow ``e77663c`` from the global
-       route on
-     - detailed route (running when recorded); global route repaired
-     - +10.1 (SS, global route)
+       route on, sign-off at ``007efef``
+     - GDS, whole sign-off (``SIGNOFF OPEN``, 25 passed; open: slack,
+       clocks), project reports, views and their read-back
+     - +3.8 (SS, sign-off)
      - 0.0
-     - -6.4 (FF, global route)
+     - -0.06 (SS, sign-off; FF +2.2)
      - 0
-     -
+     - 0 router violations; DRC pass
      - 97,123
      - 14,777 (cells only)
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r08`` (``signoff run ... --record`` through
+figures of the sign-off run of ``r09`` (``signoff run ... --record`` through
 ``make signoff``).
