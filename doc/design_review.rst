@@ -84,7 +84,10 @@ First review
        ``core_clk`` alone. Sign-off run ``r08`` (one ``make signoff`` from a
        clean clone): hold in ``shift`` is met at SS, TT and FF (+1.8 ps at
        FF, as in ``func``), and no ``scan_en`` path misses
-       (``runs/r08_fourth_pass.rst``)
+       (``runs/r08_fourth_pass.rst``). In ``r09`` (12 coefficients) hold in
+       ``shift`` misses by 0.06 ps at SS on the port path from
+       ``scan_in[3]``, as in ``func``, listed as a miss
+       (``runs/r09_fifth_pass.rst``)
    * - 8
      - Macro pin registers and hold buffers were missing from the size
        estimate, and the central channel was too small.
@@ -100,11 +103,14 @@ First review
      - The block aims at 1.0% per rail at the crossings of its M7 pins with
        the top's M8 straps and leaves 2.0% to the top.
      - sign-off ``ir`` fed at the crossings only
-       (``signoff/fjord_pimc.sources.toml``, 147 VDD and 154 VSS points) and
+       (``signoff/fjord_pimc.sources.toml``, 330 VDD and 294 VSS points) and
        ``make ir-share``: in ``r08`` the ir check passed, but the block's
        worst drop on VDD is 1.047% of the supply (at a lane clock buffer in
        the north-east corner), over its 1.0% share, and 0.562% on VSS;
-       listed as a miss (0.931% in ``r07``; ``runs/r08_fourth_pass.rst``)
+       listed as a miss (0.931% in ``r07``; ``runs/r08_fourth_pass.rst``).
+       The grid now centres its VDD straps and the top's M8 rows at a
+       10.8 um pitch (624 feed points), and in ``r09`` the block's worst
+       drop is 0.718%, within its share (``runs/r09_fifth_pass.rst``)
    * - 10
      - The interpolation weight was 0/0 for an exact bin or two entries with
        one bin.
@@ -124,7 +130,9 @@ First review
      - ``runs/r02_first_placement.rst``: eight core chains of 2,168 flops
        (2,242 in ``r03`` and in the stitch report of ``r05``; 2,277 to 2,280
        in the stitch reports of ``r07`` and ``r08``,
-       ``runs/r08_fourth_pass.rst``), over 1,500, listed as a miss
+       ``runs/r08_fourth_pass.rst``), over 1,500. At 12 coefficients the
+       flow stitches twelve core chains of 1,371 and 1,372 flops
+       (``r09``), which the floorplan check holds under 1,500
 
 Second review
 -------------

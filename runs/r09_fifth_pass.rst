@@ -3,13 +3,15 @@ r09: fifth pass, the 12-coefficient design
 
 The fifth pass is the first on the design frozen at ``d10e95b`` with
 ``NUM_COEF`` at 12 (``runs/rtl_freeze.rst``). It ran in a fresh clone with an
-empty build folder. Synthesis to placement ran at ``d10e95b``. The clone was
-then brought to later commits that changed only the tree, global-route and
-record files, and the content stamps kept every earlier stage: the tree stage
-ran at ``8563217`` and the later stages at ``e77663c``. Two starts of the
-global-route stage stopped on their first repair and were run again after a
-fix (see Global route). Sign-off and the project's reports ran on the same
-build once the back end was done, at ``COMMIT_SIGNOFF``.
+empty build folder, at eight threads. Synthesis to placement ran at
+``d10e95b``. The clone was then brought to later commits that changed only
+the tree, global-route and record files, and the content stamps kept every
+earlier stage: the tree stage ran at ``8563217`` and the later stages at
+``e77663c``. Two starts of the global-route stage stopped on their first
+repair and were run again after a fix (see Global route).
+``make signoff SIGNOFF_ARGS=--record``, the project's reports, ``make views``
+and ``make check-views`` then ran on the same build at ``007efef``, which
+changed only records, and no stage was built again.
 
 Changes since ``r08``
 ---------------------
@@ -168,9 +170,130 @@ Functional paths carry most of them, and 3,445 of ``r08``'s 3,542 buffered
 scan hops were under 10 um within one gated branch, so ordering the chains by
 branch would remove few. The chains were left as they are.
 
-Detailed route and sign-off
----------------------------
+Detailed route and ECO
+----------------------
 
-Detailed routing was running when this record was written: 32,332
-violations after the first iteration and 11 after the sixth. The ECO, the
-sign-off run, the project's reports and the views follow in the same clone.
+Detailed routing took 2 h 28 min with extraction, at a peak of 36 GB. It
+left 32,332 violations after the router's iteration 0, 4,441 after
+iteration 1, 11 after iterations 6 and 7, and none after iteration 8::
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO's report, now summed over the failing endpoints::
+
+   routed, extracted (flow constraints, scan_en free, parasitics from 7_route.spef)
+   SS: worst setup -2.7 ps, total -2.7 ps over 1 failing endpoints; worst hold 1.8 ps, total 0.0 ps over 0 failing endpoints
+   FF: worst setup 156.9 ps, total 0.0 ps over 0 failing endpoints; worst hold -2.9 ps, total -6.2 ps over 3 failing endpoints
+   after flavour swaps (flow constraints, scan_en free, parasitics from 7_route.spef)
+   SS: worst setup 5.9 ps, total 0.0 ps over 0 failing endpoints; worst hold 1.8 ps, total 0.0 ps over 0 failing endpoints
+   FF: worst setup 159.5 ps, total 0.0 ps over 0 failing endpoints; worst hold 2.2 ps, total 0.0 ps over 0 failing endpoints
+
+It swapped one cell for setup, five drivers for slew and three cells for
+hold. On the routed database the branches lay within 65.7 ps of the mean at
+SS and the port registers from -48.6 to +30.4 ps.
+
+Sign-off
+--------
+
+``SIGNOFF OPEN``: 25 checks pass, and slack and clocks fail on their pending
+rows (``runs/r09/signoff_console.txt``)::
+
+   OPEN  slack        34 of 36 items passed, 214 s
+           fail hold/func/SS: -6.2e-05 ns (at least 0), scan_in[3] to u_csnap.wdata_q[3]$_DFF_P_/SI; 1 of 33763 endpoints miss
+           fail hold/shift/SS: -6.2e-05 ns (at least 0), scan_in[3] to u_csnap.wdata_q[3]$_DFF_P_/SI; 1 of 33926 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 660 s
+           fail slew/func/TT: 131.62 ps (at most 60), u_snap3.rdata[108]$_DFF_P_/CLK; 36 of 16564 pins over
+           fail slew/shift/TT: 131.62 ps (at most 60), u_snap3.rdata[108]$_DFF_P_/CLK; 36 of 16564 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r08`` (16 coefficients)
+     - ``r09`` (12 coefficients)
+   * - setup, SS
+     - -19.4 ps, 3 endpoints
+     - +3.8 ps
+   * - hold, SS / TT / FF
+     - met, +1.8 ps at FF
+     - -0.06 ps on one port path / +6.0 / +2.2 ps
+   * - port-register skew, SS (limit 50 ps)
+     - 83.3 ps
+     - 48.6 ps
+   * - clock-pin slew, TT (limit 60 ps)
+     - 86.8 ps, 10 pins
+     - 131.6 ps, 36 pins
+   * - routed branch spread, SS
+     - 108.8 ps
+     - 65.7 ps
+   * - static IR drop, block's share 1.0%
+     - 1.047% (VDD)
+     - 0.718%
+   * - placed cells
+     - 99,279
+     - 97,123
+   * - power, workload
+     -
+     - 39.0 mW (macros at the assumed figures)
+
+The hold miss is 0.06 ps on the path from the port ``scan_in[3]`` to the
+scan input of ``u_csnap.wdata_q[3]``, at SS in both modes. The flow's own
+timing leaves ``scan_en`` free and its ECO saw no hold miss at SS, so the
+path was not swapped. A slower flavour on that path, by the ECO, should
+close it.
+
+The slow clock pins are all SRAM read-data registers (``u_snap0``,
+``u_snap1``, ``u_snap3``, ``u_csnap``) and three gates of the SRAM
+wrappers. ``make clock-pins`` lists them with their drivers::
+
+   clock pins over 60.0 ps at TT: 39 of 16733
+      131.6 ps  u_snap3.rdata[108]$_DFF_P_/CLK  from clkbuf_4_4__f_u_snap3.rdata_clk (BUFx12_ASAP7_75t_L), fanout 3
+      113.6 ps  u_snap1.rdata[47]$_DFF_P_/CLK  from clkbuf_4_2_0_u_snap1.rdata_clk (BUFx12_ASAP7_75t_L), fanout 3
+      101.4 ps  u_snap0.u_rdata_gate.u_icg/CLK  from delaybuf_75_core_clk (BUFx12_ASAP7_75t_L), fanout 3
+       96.6 ps  u_snap0.rdata[82]$_DFF_P_/CLK  from clkbuf_4_13_0_u_snap0.rdata_clk (BUFx12_ASAP7_75t_L), fanout 10
+
+(the listing counts the gates' and macros' clock pins too, sign-off only
+the registers'). These leaves drive two to ten registers each. The split
+leaves nets with fewer than four loads alone, which covers the worst ones,
+and whether the others were under its limits on the estimates was not
+examined. The registers stand along the 84 um pin edges of the snapshot
+macros, in the 14 um pair channels that both macros' pins face, where the
+routed clock wires are probably much longer than estimated. The next attempt
+splits or re-drives these leaves by their routed length and routes them with
+a non-default rule on the upper layers.
+
+Project reports and views
+-------------------------
+
+.. code-block:: text
+
+   slvt-share PASS: 0.32% of 97123 standard cells are SLVT, against at most 28%
+   acc-loops PASS: worst setup slack of the accumulate loops 693.1 ps at SS in func
+   ir-share PASS: worst drop 0.718% of the supply, against 1.0%
+   PASS gate-reset: 18 control outputs known after reset
+   PASS scan-flush: 13 chains flushed, 1628 shift cycles
+   PASS power-ratio: idle 1.780 mW, full 19.215 mW, ratio 9.26% against the specification's 15%
+   check-views PASS: the views agree with the block at SS FF
+
+``make check-views`` read the LEF, both Liberty models and the netlist back
+in fresh sessions: the worst difference of an arc from the block's own port
+path was 1.5 ps at SS and 1.4 ps at FF, against a stated 5 ps. The Liberty
+models carry no on-chip variation: against the block with its 5% derates,
+inputs need up to 44.4 ps more setup and 39.5 ps more hold, and outputs up to
+39.1 ps more clock-to-output at SS, which the integration notes ask the top
+to keep as margin. The views rest on typical-only SRAM models with a 10%
+derate.
+
+What stays open
+---------------
+
+- Clock-pin slew at TT: 36 SRAM read-data registers up to 131.6 ps against
+  60 ps. Attempts: ``r08``'s buffers in series at global route (86.8 ps,
+  10 pins), ``r09``'s split by estimated slew at the tree and global-route
+  stages (131.6 ps, 36 pins).
+- Hold at SS: -0.06 ps on ``scan_in[3]`` into ``u_csnap.wdata_q[3]``.
+- ``signoff run --release`` was started on this build; its verdict is in
+  ``runs/release.rst``.
+- Not run on this pass: ``make clock-slew`` (the sign-off constraints set no
+  clock-path slew limit) and ``make bench-sizes`` (run at the freeze).

@@ -10,47 +10,53 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Placed fjord_pimc, cells coloured by unit: RLS engine red, cache purple, coefficient bank olive, basis blue, regressor cyan, lanes green, output brown, registers and bridge orange, SRAM wrappers pink, macros dark grey.](runs/placement.png)
+![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r09.png)
 
-The picture is the placement of the fifth pass (`r09`), the first on the
-12-coefficient design.
+The picture is the routed layout of the fifth pass (`r09`), the first on the
+12-coefficient design; `runs/placement.png` shows its placement by unit.
 
-**The design is not signed off.** The RTL is frozen at `d10e95b`
-with `NUM_COEF` at 12 (`runs/rtl_freeze.rst`), which came down from 16 because
-the fourth pass (`r08`) placed 99,279 cells against the requirements' estimate
-of about 49,000. The design places 83,373 cells at 12; the specification's
-size section says where the difference from the estimate lies. The fifth pass
-(`r09`, `runs/r09_fifth_pass.rst`) has reached detailed routing: no overflow
-at global route, and on the global routes setup +10.1 ps at SS and hold
--6.4 ps at FF on one endpoint, with the clock branches within 44.7 ps of the
-mean (91.2 ps in `r08`). Its sign-off run has not been made yet, so every
-layout target below still reads from `r08`, the 16-coefficient design, and
-none of them is claimed for the design at 12.
+**The design is not signed off.** The RTL is frozen at `d10e95b` with
+`NUM_COEF` at 12 (`runs/rtl_freeze.rst`). It came down from 16 because the
+fourth pass (`r08`) placed 99,279 cells against the requirements' estimate
+of about 49,000; at 12 the design places 83,373 cells before the tree, and
+the specification's size section says where the difference from the
+estimate lies. The fifth pass (`r09`, `runs/r09_fifth_pass.rst`) ran every
+stage to GDS in a fresh clone, then `make signoff SIGNOFF_ARGS=--record`,
+the project's reports, `make views` and `make check-views` on the same
+build. Sign-off reads `SIGNOFF OPEN`: 25 checks pass, and slack and clocks
+fail, each with its figure in `signoff/pending`. Setup is met at SS
+(+3.8 ps) and the port registers sit within 48.6 ps of the mean (limit 50).
+Hold misses by 0.06 ps at SS on one port path (`scan_in[3]`), and 36 SRAM
+read-data registers see up to 131.6 ps of clock slew at TT against 60 ps.
+The table's layout figures come from `r09` unless marked.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | freeze run, `e2cfbc9` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | freeze run, `e2cfbc9` | met |
-| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | freeze run, `e2cfbc9` | met |
-| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | freeze run, `e2cfbc9` | met |
-| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | freeze run, `e2cfbc9` | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | freeze run, `e2cfbc9` | met |
-| netlist simulation | every run on both netlists | 22 of 22 items (`r08`, 16 coefficients) | sign-off `r08` | not yet run at 12 |
-| setup at SS, OCV 5% | no negative slack | `r08`: -19.4 ps; `r09` global route: +10.1 ps | sign-off `r08`, `r09` flow report | open |
-| hold at SS, TT, FF | no negative slack | `r08`: +1.8 ps at FF; `r09` global route: -6.4 ps at FF | sign-off `r08`, `r09` flow report | open |
-| accumulate loops | close in one cycle at 1.0 GHz | `r08`: +707.3 ps at SS, extracted | `make acc-loops` on `r08` | not yet run at 12 |
-| clock-pin slew | 60 ps at TT | `r08`: 86.8 ps, 10 pins over | sign-off `r08` | open |
-| port-register skew | 50 ps at SS (sign-off) | `r08`: 83.3 ps; `r09` global route: -50.3 to +26.4 ps at SS | sign-off `r08`, `r09` flow report | open |
-| signal slew, capacitance, fanout | 320 ps and the kit's limits | `r08`: none over | sign-off `r08` | not yet run at 12 |
-| SLVT share | at most 28% of cells | `r08`: 0.61% | `make slvt-share` on `r08` | not yet run at 12 |
-| static IR drop | 3% per rail (block share 1.0%) | `r08`: VDD 1.047% on the old grid; the grid is now centred at half the M8 pitch | `make ir-share` on `r08` | open |
-| idle to full-load power | at most 15% | `r08`: 6.76% | `make power-ratio` on `r08` | not yet run at 12 |
-| four-state reset | no control output unknown | `r08`: 14 of 14 known | `make gate-reset` on `r08` | not yet run at 12 |
-| scan flush | every chain flushes | `r08`: 9 of 9 chains | `make scan-flush` on `r08` | not yet run at 12 |
-| scan chains | under 1,500 flops | 12 core chains of 1,371 and 1,372, one fabric chain of 101 | `r09` stitch report, CI floorplan check | met |
-| size | about 49,000 placed cells (an estimate) | 83,373 placed at 12 (84,020 from synthesis, locked limit 98,000) | `r09` placement | see the specification's size section |
-| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | `r09` floorplan | met |
-| routing, DRC, LVS, equivalence, crossings | clean | `r08`: all pass | sign-off `r08` | not yet run at 12 |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | sign-off `r09` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r09` | met |
+| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | sign-off `r09` | met |
+| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | sign-off `r09` | met |
+| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | sign-off `r09` | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `r09` | met |
+| netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r09` | met |
+| setup at SS, OCV 5% | no negative slack | +3.8 ps (func); shift +667.6 ps | sign-off `r09` | met |
+| hold at SS, TT, FF | no negative slack | -0.06 ps at SS on `scan_in[3]` into `u_csnap.wdata_q[3]` (1 endpoint); +6.0 ps at TT, +2.2 ps at FF | sign-off `r09` | miss |
+| accumulate loops | close in one cycle at 1.0 GHz | +693.1 ps at SS, extracted | `make acc-loops` on `r09` | met |
+| clock-pin slew | 60 ps at TT | 131.6 ps, 36 of 16,564 register clock pins over (SRAM read-data registers) | sign-off `r09` | miss |
+| port-register skew | 50 ps at SS (sign-off) | 48.6 ps | sign-off `r09` | met |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | none over | sign-off `r09` | met |
+| SLVT share | at most 28% of cells | 0.32% of 97,123 | `make slvt-share` on `r09` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.718% of the supply, fed at the M7/M8 crossings | sign-off `r09` and `make ir-share` | met |
+| idle to full-load power | at most 15% | 9.26% (1.780 against 19.215 mW, extracted, clock tree included) | `make power-ratio` on `r09` | met |
+| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r09` | met |
+| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r09` | met |
+| scan chains | under 1,500 flops | 12 core chains of 1,371 and 1,372, one fabric chain of 101 | `r09` stitch report, floorplan check | met |
+| size | about 49,000 placed cells (an estimate) | 83,373 placed before the tree, 97,123 routed (84,014 from synthesis, locked limit 98,000) | `r09` | see the specification's size section |
+| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r09` | met |
+| routing | no violation, no open | 0 router violations, no open net | sign-off `r09` | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r09` | met |
+| equivalence, crossings | pass | pass | sign-off `r09` | met |
+| views read back | LEF, Liberty and netlist agree with the block | within 1.5 ps at SS and 1.4 ps at FF (limit 5 ps) | `make check-views` on `r09` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
@@ -98,11 +104,11 @@ signoff` because the sign-off constraints set no clock-path slew limit; the
 sign-off clocks check holds clock pins to 60 ps at TT. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-The back end takes about three and a half hours at eight threads (`r08`):
-30 minutes to the clock tree, 32 minutes of global route and repair, and two
-hours of detailed routing, whose router needs 37 GB, so only one routing run
-fits on this machine at a time. A whole sign-off run takes about 23 minutes
-at `-j 8`, and the project's reports about 15 more. CI does not run the back
+The back end takes about three and a half hours at eight threads (`r09`):
+20 minutes to the clock tree, 29 minutes of global route and repair, and two
+and a half hours of detailed routing, whose router needs 36 GB, so only one
+routing run fits on this machine at a time. A whole sign-off run takes about
+25 minutes at `-j 8`, and the project's reports about 15 more. CI does not run the back
 end.
 
 The test command is `make ci`; from an empty build it took about 22 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
