@@ -238,10 +238,11 @@ rows (``runs/r09/signoff_console.txt``)::
      - 39.0 mW (macros at the assumed figures)
 
 The hold miss is 0.06 ps on the path from the port ``scan_in[3]`` to the
-scan input of ``u_csnap.wdata_q[3]``, at SS in both modes. The flow's own
-timing leaves ``scan_en`` free and its ECO saw no hold miss at SS, so the
-path was not swapped. A slower flavour on that path, by the ECO, should
-close it.
+scan input of ``u_csnap.wdata_q[3]``, at SS in both modes. The ECO read its
+worst hold at SS as +1.8 ps with the flow's constraints, under its 10 ps
+margin, and did not swap a cell on this path; why (a refused swap, or the
+flow's constraints on the scan ports) was not examined. A slower flavour on
+that path should close it.
 
 The slow clock pins are all SRAM read-data registers (``u_snap0``,
 ``u_snap1``, ``u_snap3``, ``u_csnap``) and three gates of the SRAM
