@@ -28,7 +28,8 @@ fail, each with its figure in `signoff/pending`. Setup is met at SS
 (+3.8 ps) and the port registers sit within 48.6 ps of the mean (limit 50).
 Hold misses by 0.06 ps at SS on one port path (`scan_in[3]`), and 36 SRAM
 read-data registers see up to 131.6 ps of clock slew at TT against 60 ps.
-The table's layout figures come from `r09` unless marked.
+`signoff run --release` on the same build reads `SIGNOFF FAIL` on those two
+(`runs/release.rst`). The table's layout figures come from `r09`.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
