@@ -1,13 +1,14 @@
-export $(filter CTS_% ROUTE_% ECO_% FINISH_%,$(.VARIABLES))
+export $(filter CTS_% ROUTE_% PATCH_% ECO_% FINISH_%,$(.VARIABLES))
 
 KLAYOUT = klayout
 VIEWS   = $(BUILD)/views
 
-.PHONY: cts groute route eco finish views gds lef lib netlist spef sdc layout-image
+.PHONY: cts groute route patch eco finish views gds lef lib netlist spef sdc layout-image
 
 cts:    $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_global.odb
 route:  $(BUILD)/7_route.odb
+patch:  $(BUILD)/7_patch.odb
 eco:    $(BUILD)/8_eco.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
@@ -29,8 +30,11 @@ $(BUILD)/groute.inputs: $(BUILD)/6_cts.odb FORCE
 	  flow/groute.tcl $(SDC))
 $(BUILD)/route.inputs: $(BUILD)/7_global.odb FORCE
 	$(call stamp,PLACE CTS ROUTE,$< flow/common.tcl flow/clock_balance.tcl flow/stage.tcl flow/route.tcl $(SDC))
-$(BUILD)/eco.inputs: $(BUILD)/7_route.odb FORCE
-	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
+$(BUILD)/patch.inputs: $(BUILD)/7_route.odb FORCE
+	$(call stamp,PLACE CTS ROUTE PATCH,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
+	  flow/stage.tcl flow/patch.tcl $(SDC))
+$(BUILD)/eco.inputs: $(BUILD)/7_patch.odb FORCE
+	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_patch.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
 	  flow/stage.tcl flow/eco.tcl $(SDC))
 $(BUILD)/finish.inputs: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,PLACE FINISH,$< flow/common.tcl flow/checks.tcl flow/stage.tcl flow/finish.tcl $(SDC))
@@ -49,6 +53,11 @@ $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	$(OPENROAD) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_route.log; exit 1; }
 	@cat $(REPORTS)/route.txt
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
+
+$(BUILD)/7_patch.odb: $(BUILD)/patch.inputs
+	$(OPENROAD) flow/patch.tcl > $(LOGS)/7_patch.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_patch.log; exit 1; }
+	@cat $(REPORTS)/patch.txt
+$(BUILD)/7_patch.spef: $(BUILD)/7_patch.odb ;
 
 $(BUILD)/8_eco.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/8_eco.log; exit 1; }

@@ -3,12 +3,12 @@ source flow/checks.tcl
 source flow/clock_balance.tcl
 source flow/stage.tcl
 
-read_db $build/7_route.odb
+read_db $build/7_patch.odb
 read_libraries $::env(CTS_CORNERS)
 set_parasitics
 set_propagated_clock [all_clocks]
 foreach corner $::env(CTS_CORNERS) {
-  read_spef -corner $corner $build/7_route.spef
+  read_spef -corner $corner $build/7_patch.spef
 }
 set ::clock_tree_built 1
 read_flow_constraints
@@ -27,7 +27,7 @@ report_clock_balance $report $::env(CTS_CORNERS)
 # here are summed over the failing endpoints instead, one worst path each at each corner, which is how
 # the finish stage and sign-off count them.
 proc report_eco_figures {title} {
-  puts $::report "\n$title (flow constraints, scan_en free, parasitics from 7_route.spef)"
+  puts $::report "\n$title (flow constraints, scan_en free, parasitics from 7_patch.spef)"
   foreach corner $::env(CTS_CORNERS) {
     set line "$corner:"
     foreach {check side} {setup max hold min} {
@@ -113,7 +113,7 @@ proc repair_setup_by_flavour {setup_margin hold_margin rounds} {
   set refused {}
   for {set round 0} {$round < $rounds} {incr round} {
     set paths [lmap path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                                -slack_max [sta::time_ui_sta $setup_margin]] {
+                                -slack_max $setup_margin] {
       expr {[sta::time_sta_ui [$path_end slack]] < $setup_margin ? [path_drivers $path_end] : [continue]}
     }]
     set count 0
@@ -154,7 +154,7 @@ proc repair_hold_by_flavour {hold_margin setup_margin rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set paths {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                        -slack_max [sta::time_ui_sta $hold_margin]] {
+                        -slack_max $hold_margin] {
       if {[sta::time_sta_ui [$path_end slack]] >= $hold_margin} continue
       lappend paths [lmap pin [[$path_end path] pins] {
         expr {[get_property $pin direction] eq "output" && ![sta::is_clock $pin] ?

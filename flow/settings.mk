@@ -107,6 +107,15 @@ ROUTE_CAP_MARGIN       = 10
 ROUTE_SETUP_MARGIN     = 10
 ROUTE_HOLD_MARGIN      = 15
 
+# PATCH
+# Leaf nets with a register clock pin over PATCH_CLOCK_SLEW at PATCH_CORNER (sign-off's 60 ps at TT,
+# less a margin) get their driver brought to their loads (flow/patch.tcl). Loads within PATCH_CLUSTER_UM
+# of each other form one group, and a driver within PATCH_NEAR_UM of its group stays.
+PATCH_CORNER     = TT
+PATCH_CLOCK_SLEW = 50
+PATCH_NEAR_UM    = 10
+PATCH_CLUSTER_UM = 20
+
 # ECO
 ECO_CLOCK_SLEW   = 50
 ECO_SLEW_BUFFER  = BUFx8

@@ -1,0 +1,256 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/clock_balance.tcl
+source flow/stage.tcl
+
+# CLOCK LEAF PATCH ON THE ROUTED DATABASE
+# In r09 the 36 register clock pins over sign-off's 60 ps at TT (up to 131.6 ps) were all SRAM read-data
+# registers whose leaf buffer stood 25 to 50 um from them, mostly on the far side of a macro: the tree
+# builder placed the buffer at the centre of loads that the placer had spread to both sides of a macro or
+# into another macro pair's channel, or where a branch point fell on a macro and was legalized off it.
+# Routed round the macro, those leaf wires were 108 to 130 um long (M3 and M5), against 28 to 54 um
+# between pins. This stage reads the slews at the typical corner, as sign-off judges them, and for each
+# leaf net with a register pin over the limit brings its driver to its loads: the loads are grouped by
+# distance, the driver moves to the group nearest it when that group's centre is further than
+# PATCH_NEAR_UM, and every further group gets a copy of the driver on the same input net at its centre.
+# The number of stages to every register stays the same. Only the moved and new cells are legalized, and
+# only the nets on their pins are routed again.
+read_db $build/7_route.odb
+define_corners $::env(PATCH_CORNER)
+read_libraries $::env(PATCH_CORNER)
+set_parasitics
+set_propagated_clock [all_clocks]
+read_spef $build/7_route.spef
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+set report [open $reports/patch.txt w]
+set started [clock seconds]
+proc elapsed {step} {
+  puts "PATCH $step done at [expr {[clock seconds] - $::started}] s"
+  puts $::report "$step done at [expr {[clock seconds] - $::started}] s"
+  flush $::report
+}
+
+# Register clock pins over a slew limit at the loaded corner, as {net {pin slew ...}}.
+proc slow_register_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[is_buffer $inst] || [is_gate $inst] || [[$inst getMaster] isBlock]} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    dict lappend found [[$iterm getNet] getName] [get_full_name $pin] $slew
+  }
+  return $found
+}
+
+proc report_slow_pins {title limit} {
+  set slow [slow_register_pins $limit]
+  set pins 0
+  set worst 0.0
+  dict for {net list} $slow {
+    foreach {pin slew} $list {
+      incr pins
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  puts $::report [format "%s: %d register clock pins over %.0f ps at %s on %d nets, worst %.1f ps" \
+    $title $pins $limit $::env(PATCH_CORNER) [dict size $slow] $worst]
+  flush $::report
+  return $slow
+}
+
+# Worst slack at the one loaded corner, and the cells.
+proc report_figures_at {file corner title} {
+  set line "$title, $corner:"
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set slack [tcl::mathfunc::min {*}[lmap path_end $paths { sta::time_sta_ui [$path_end slack] }]]
+    append line [format " worst %s %.1f ps" $check $slack]
+  }
+  puts $file $line
+  flush $file
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre {iterms} {
+  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
+  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
+  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+# Loads grouped by single linkage: two loads closer than the limit (Manhattan, database units) share a
+# group.
+proc load_groups {loads limit} {
+  set groups {}
+  foreach iterm $loads {
+    set here [[$iterm getInst] getLocation]
+    set joined [list $iterm]
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach other $group {
+        if {[distance $here [[$other getInst] getLocation]] <= $limit} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [lappend rest $joined]
+  }
+  return $groups
+}
+
+# Brings the driver of a slow leaf net to its loads. Returns the cells moved or added. A net that gives
+# loads to a copy keeps wires to their pins, so it is added to ::emptied to be routed again as well.
+proc patch_leaf {net near cluster} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_buffer $driver]} {
+    puts $::report "  [$net getName]: driver [expr {$driver eq "" ? "a port" : [$driver getName]}] is not a buffer, left"
+    return {}
+  }
+  set groups [lsort -integer -index 1 [lmap group [load_groups [loads_of $net] $cluster] {
+    list $group [distance [$driver getLocation] [centre $group]]
+  }]]
+  set changed {}
+  lassign [lindex $groups 0] group gap
+  if {$gap > $near} {
+    set from [$driver getLocation]
+    $driver setLocation {*}[centre $group]
+    $driver setPlacementStatus PLACED
+    lappend changed $driver
+    puts $::report [format "  %s: %s moved %.1f um to its %d nearest loads" [$net getName] [$driver getName] \
+      [um $gap] [llength $group]]
+  }
+  foreach item [lrange $groups 1 end] {
+    lassign $item group gap
+    set index 0
+    while {[$block findInst "clkpatch_${index}_[$driver getName]"] ne "NULL" ||
+           [$block findNet "clkpatch_${index}_[$net getName]"] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "clkpatch_${index}_[$driver getName]"]
+    set output [odb::dbNet_create $block "clkpatch_${index}_[$net getName]"]
+    $output setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+      set term [[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm $term] connect $output
+      } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        [$copy findITerm $term] connect [$iterm getNet]
+      }
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend ::emptied [$net getName]
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+    lappend changed $copy
+    puts $::report [format "  %s: copy %s for %d loads %.1f um from the driver" [$net getName] [$copy getName] \
+      [llength $group] [um $gap]]
+  }
+  return $changed
+}
+
+report_clock_balance $report $::env(PATCH_CORNER)
+report_figures_at $report $::env(PATCH_CORNER) "routed, extracted"
+set slow [report_slow_pins "before" $::env(PATCH_CLOCK_SLEW)]
+
+set changed {}
+set emptied {}
+if {[dict size $slow]} {
+  global_route -start_incremental
+  set near [expr {round($::env(PATCH_NEAR_UM) * [$block getDbUnitsPerMicron])}]
+  set cluster [expr {round($::env(PATCH_CLUSTER_UM) * [$block getDbUnitsPerMicron])}]
+  foreach name [dict keys $slow] {
+    lappend changed {*}[patch_leaf [$block findNet $name] $near $cluster]
+  }
+}
+puts $report "[llength $changed] clock buffers moved or added"
+
+if {[llength $changed]} {
+  # Unchanged cells are locked while the moved and new ones are legalized.
+  set names [lmap inst $changed { $inst getName }]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $names && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets {}
+  foreach name $emptied {
+    dict set nets $name 1
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $report "[dict size $nets] nets routed again: [lsort [dict keys $nets]]"
+  elapsed {placement}
+  global_route -end_incremental -congestion_report_file $reports/patch_congestion.rpt
+  if {[catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]} {
+    close $report
+    write_db $build/7_patch_failed.odb
+    error $message
+  }
+  set violations 0
+  if {[file exists $reports/patch_drc.rpt]} {
+    set file [open $reports/patch_drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+    close $file
+  }
+  puts $report "detailed route violations $violations"
+  elapsed {routing}
+  if {$violations} {
+    puts "WARNING: $violations violations after the patch route, see $reports/patch_drc.rpt"
+  }
+}
+set unrouted [lmap net [$block getNets] {
+  expr {[$net getSigType] ni {POWER GROUND} && [$net getITermCount] > 1 && [$net getWire] eq "NULL" ? [$net getName] : [continue]}
+}]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets without wires after the patch, first [lindex $unrouted 0]"
+}
+write_db $build/7_patch.odb
+
+# PARASITICS
+# The extraction drops the router's patches from the database in memory, so it comes after the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_patch.spef
+read_spef $build/7_patch.spef
+report_slow_pins "after" $::env(PATCH_CLOCK_SLEW)
+report_clock_balance $report $::env(PATCH_CORNER)
+report_figures_at $report $::env(PATCH_CORNER) "patched, extracted"
+elapsed {extraction}
+close $report
