@@ -205,10 +205,35 @@ M2 to M7 and extracts the parasitics (``7_route.spef``). The router needs about
 reported, and the run goes on to the sign-off, whose routing check fails on
 them.
 
+Clock leaf patch
+----------------
+
+``flow/patch.tcl`` (``make patch``) reads the routed database and its
+parasitics at TT, the corner at which sign-off judges clock pins, and writes
+``7_patch.odb`` and ``7_patch.spef``.
+
+- Each leaf net with a register clock pin over 50 ps (sign-off's 60 ps less
+  a margin) has its loads grouped by distance (20 um, single linkage). Its
+  buffer moves to the centre of the group nearest to it when that centre is
+  more than 10 um away, and each further group gets a copy of the buffer on
+  the same input net. Every register keeps its number of stages.
+- Only the moved and new buffers are legalized, with every other cell locked,
+  and only the nets on their pins, and the nets that lost loads to a copy,
+  lose their wires and are routed again. The router's first iteration still
+  walks the whole die.
+- In ``r09`` every register clock pin over 60 ps at TT (36, up to 131.6 ps)
+  was an SRAM read-data register whose leaf buffer stood 25 to 55 um away,
+  mostly on the far side of a macro. The placer spreads each SRAM's read-data
+  registers between its pin channel and the read multiplexer by the other
+  macros (``u_snap3``'s registers sit at x = 62 and 171 um, its pins at
+  177 um), so the tree builder's leaf clusters span a macro or a channel. The
+  router took those leaf wires round the macros, 108 to 130 um for 28 to
+  54 um between pins.
+
 ECO
 ---
 
-``flow/eco.tcl`` works on the routed database with its extracted parasitics.
+``flow/eco.tcl`` works on the patched database with its extracted parasitics.
 
 - Swaps between flavours keep each cell's outline and pins, so the routed
   wires stand. Setup swaps cells on each failing path to the next faster
@@ -225,6 +250,12 @@ ECO
   since a scan path from one flop to the next has no other cell; clock gates
   and latches are left alone. The stage stops if any cell was added or
   changed its outline, or if any net lost its wires.
+- Setup and hold are repaired against margins of 5 and 10 ps. Up to ``r09``
+  the stage converted both margins to the timer's units before
+  ``find_timing_paths``, which converts ``-slack_max`` itself, so both came to
+  zero and only failing endpoints were looked at. The ``r09`` path from
+  ``scan_in[3]`` at +1.8 ps at SS (flow constraints), which sign-off read at
+  -0.06 ps, was therefore never repaired.
 - In ``r07`` the first version called ``repair_timing`` with the Vt swap
   alone and ended the incremental global route after the swaps. Both reroute
   the nets of the swapped cells globally and take their detailed wires off:

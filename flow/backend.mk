@@ -55,7 +55,7 @@ $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
 
 $(BUILD)/7_patch.odb: $(BUILD)/patch.inputs
-	$(OPENROAD) flow/patch.tcl > $(LOGS)/7_patch.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_patch.log; exit 1; }
+	LOG=$(LOGS)/7_patch.log $(OPENROAD) flow/patch.tcl > $(LOGS)/7_patch.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_patch.log; exit 1; }
 	@cat $(REPORTS)/patch.txt
 $(BUILD)/7_patch.spef: $(BUILD)/7_patch.odb ;
 

@@ -218,10 +218,34 @@ if {[llength $changed]} {
   puts $report "[dict size $nets] nets routed again: [lsort [dict keys $nets]]"
   elapsed {placement}
   global_route -end_incremental -congestion_report_file $reports/patch_congestion.rpt
-  if {[catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]} {
-    close $report
-    write_db $build/7_patch_failed.odb
-    error $message
+
+  # The router can stop on a pin of an untouched net that finds no access point among the wires around it
+  # (DRT-1231), ten minutes in. That net loses its wires too, and the route starts again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]} break
+    set file [open $::env(LOG)]
+    set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} [read $file]]]
+    close $file
+    global_route -start_incremental
+    set blocked {}
+    foreach line $pins {
+      regexp {Pin (\S+)/([^/\s]+) does not} $line -> name term
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set net [[$inst findITerm $term] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend blocked [$net getName]
+      }
+    }
+    if {![llength $blocked] || $attempt >= $::env(PATCH_ROUTE_ATTEMPTS)} {
+      close $report
+      write_db $build/7_patch_failed.odb
+      error $message
+    }
+    puts $report "route attempt $attempt stopped ($message), routed again with the wires of [join $blocked {, }] removed"
+    elapsed "route attempt $attempt"
+    global_route -end_incremental
   }
   set violations 0
   if {[file exists $reports/patch_drc.rpt]} {
