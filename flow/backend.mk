@@ -54,8 +54,16 @@ $(BUILD)/7_route.odb: $(BUILD)/route.inputs
 	@cat $(REPORTS)/route.txt
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
 
+# A session whose route stops on a pin without access lists the pin, and the next one starts again.
 $(BUILD)/7_patch.odb: $(BUILD)/patch.inputs
-	LOG=$(LOGS)/7_patch.log $(OPENROAD) flow/patch.tcl > $(LOGS)/7_patch.log 2>&1 || { rm -f $@; tail -20 $(LOGS)/7_patch.log; exit 1; }
+	@rm -f $@
+	@for attempt in $$(seq $(PATCH_ROUTE_ATTEMPTS)); do \
+	  echo "patch attempt $$attempt"; \
+	  LOG=$(LOGS)/7_patch.$$attempt.log $(OPENROAD) flow/patch.tcl > $(LOGS)/7_patch.$$attempt.log 2>&1 && break; \
+	  tail -3 $(LOGS)/7_patch.$$attempt.log; \
+	  grep -q 'DRT-1231' $(LOGS)/7_patch.$$attempt.log || break; \
+	done; \
+	[ -f $@ ] || { rm -f $@; exit 1; }
 	@cat $(REPORTS)/patch.txt
 $(BUILD)/7_patch.spef: $(BUILD)/7_patch.odb ;
 

@@ -202,6 +202,17 @@ if {[llength $changed]} {
   foreach name $emptied {
     dict set nets $name 1
   }
+  if {[file exists $build/7_patch_blocked.txt]} {
+    set file [open $build/7_patch_blocked.txt]
+    foreach pin [split [string trim [read $file]] \n] {
+      regexp {^(.*)/([^/]+)$} $pin -> name term
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [[$inst findITerm $term] getNet] ne "NULL"} {
+        dict set nets [[[$inst findITerm $term] getNet] getName] 1
+      }
+    }
+    close $file
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
@@ -220,32 +231,22 @@ if {[llength $changed]} {
   global_route -end_incremental -congestion_report_file $reports/patch_congestion.rpt
 
   # The router can stop on a pin of an untouched net that finds no access point among the wires around it
-  # (DRT-1231), ten minutes in. That net loses its wires too, and the route starts again.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]} break
+  # (DRT-1231), ten minutes in. A second call in the same session then routed the whole block again, with
+  # the violations of a first route. Such pins are kept in 7_patch_blocked.txt instead, and the stage's
+  # next session takes their nets' wires off together with the patched ones.
+  if {[catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]} {
     set file [open $::env(LOG)]
-    set pins [lsort -unique [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} [read $file]]]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} [read $file]]
     close $file
-    global_route -start_incremental
-    set blocked {}
+    set file [open $build/7_patch_blocked.txt a]
     foreach line $pins {
-      regexp {Pin (\S+)/([^/\s]+) does not} $line -> name term
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm $term] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend blocked [$net getName]
-      }
+      regexp {Pin (\S+) does not} $line -> pin
+      puts $file $pin
     }
-    if {![llength $blocked] || $attempt >= $::env(PATCH_ROUTE_ATTEMPTS)} {
-      close $report
-      write_db $build/7_patch_failed.odb
-      error $message
-    }
-    puts $report "route attempt $attempt stopped ($message), routed again with the wires of [join $blocked {, }] removed"
-    elapsed "route attempt $attempt"
-    global_route -end_incremental
+    close $file
+    puts $report "route stopped ($message) on [llength $pins] pins without access, listed in 7_patch_blocked.txt"
+    close $report
+    error $message
   }
   set violations 0
   if {[file exists $reports/patch_drc.rpt]} {
