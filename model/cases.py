@@ -6,7 +6,7 @@ from pathlib import Path
 
 from . import arith
 from .arith import NUM_COEF, NTERM
-from .pimc_model import Block, KNOBS_LOW, RECALL_DONE
+from .pimc_model import Block, KNOBS_LOW, RECALL_DONE, SAVE_WAIT
 from .scenario import (CMD, CNT_FIFO_DROP, CNT_REF_DROP, CNT_RESEED, CNT_STALE, CNT_UL_DROP, CNT_UPDATE, CNT_ZERO,
                        CTRL, ID, MARK_IDLE_FROM, MARK_IDLE_TO, MARK_MEASURE_FROM, MARK_MEASURE_TO, SAVE_BIN,
                        SAVE_SIG, STATUS, Builder, coef, ctrl, evaluate, hclk_start, tag_bin, tag_sig, tick_at, tick_before,
@@ -815,8 +815,34 @@ def reset_both(seed):
     return b
 
 
+def save_abort():
+    b = Builder("save_abort", 909)
+    c0 = b.power_on()
+    b.set_channel(0.4)
+    t = b.traffic(c0 + 400, 400)
+
+    # A save command reaches the core 9 cycles after its start tick, so the engine's own read starts its
+    # 12-cycle weight copy SAVE_WAIT + 10 cycles after the start. Each event lands in one cycle of that copy
+    # and misses, so it only aborts the save, and a sample is captured 2 to 5 cycles later.
+    for entry, (copy_cycle, lag) in enumerate([(0, 0), (3, 2), (1, 3)]):
+        command = save(b, t + 300, entry, SIG_E ^ entry, 10 * entry)
+        event = command + SAVE_WAIT + 10 + copy_cycle
+        b.event(event, SIG_C, 1)
+        uplink = event + 1 + lag
+        b.ref(uplink - 24, b.sample(), b.sample())
+        b.ul(uplink, b.sample(0.2))
+        t = b.traffic(uplink - 16, 240)
+        result = probe(b)
+        if uplink not in result.captures:
+            raise ValueError(f"save_abort: the sample at {uplink} is not captured")
+        after = coefs_after_release(b, uplink)
+        t = b.reads(max(t, after) + 100, [tag_bin(entry), CNT_UPDATE])
+    b.finish(t + 300)
+    return b
+
+
 RUNS = [workload, idle, pairing, cache, save_run, crossfade, ahb, reset_core, reset_fabric,
-        lambda: reset_both(1), lambda: reset_both(2)]
+        lambda: reset_both(1), lambda: reset_both(2), save_abort]
 
 
 def main(argv):
