@@ -86,7 +86,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +seed=1",
-      "+test=reset_both +seed=2"
+      "+test=reset_both +seed=2",
+      "+test=save_abort"
     ]
   },
   "spec": "doc/plan.rst",
