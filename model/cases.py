@@ -822,8 +822,8 @@ def save_abort():
     t = b.traffic(c0 + 400, 400)
 
     # A save command reaches the core 9 cycles after its start tick, so the engine's own read starts its
-    # 12-cycle weight copy SAVE_WAIT + 10 cycles after the start. Each event lands in one cycle of that copy
-    # and misses, so it only aborts the save, and a sample is captured 2 to 5 cycles later.
+    # weight copy (NUM_COEF cycles) SAVE_WAIT + 10 cycles after the start. Each event lands in one cycle of
+    # that copy and misses, so it only aborts the save, and the captured sample comes 1 to 4 cycles later.
     for entry, (copy_cycle, lag) in enumerate([(0, 0), (3, 2), (1, 3)]):
         command = save(b, t + 300, entry, SIG_E ^ entry, 10 * entry)
         event = command + SAVE_WAIT + 10 + copy_cycle
