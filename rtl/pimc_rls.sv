@@ -467,7 +467,9 @@ module pimc_rls
   logic [7:0]          pmat_init_count;
   logic                init_diag;
 
-  assign w_align = (phase == PH_IDLE) & ~narrow_active & (sv_state == SV_IDLE);
+  // An event that aborts the own save read mid-copy leaves the rings out of place, and a capture can follow
+  // within a few cycles, so they realign during the snoop as well.
+  assign w_align = ((phase == PH_IDLE) | (phase == PH_SNOOP)) & ~narrow_active & (sv_state == SV_IDLE);
   assign even_rotate = ((phase == PH_E) & ~op_j[0]) | ((sv_state == SV_W) & ~sv_count[0]) | narrow_active | (w_align & (even_offset != 3'd0));
   assign odd_rotate = ((phase == PH_E) & op_j[0]) | ((sv_state == SV_W) & sv_count[0]) | narrow_active | (w_align & (odd_offset != 3'd0));
   assign w_write = rs_w_valid | (p_init_busy & (pmat_init_count < 8'(N)));
