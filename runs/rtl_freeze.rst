@@ -1,10 +1,19 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``d10e95b``, with ``NUM_COEF`` at 12. The files
-under ``rtl/`` have not changed since. From here on, an RTL change needs a
-reason from a report, a review finding or a failing test, and that reason is
-written in its commit message and in a run record here.
+The RTL is frozen at commit ``b6fe0fb``, with ``NUM_COEF`` at 12. The files
+under ``rtl/`` have not changed since. An RTL change needs a reason from a
+report, a review finding or a failing test, and that reason is written in its
+commit message and in a run record here.
+
+``b6fe0fb`` changes one line of the freeze at ``d10e95b``, for a failing test.
+The bench run ``save_abort`` aborts the RLS engine's own save read by an event
+during its weight copy and captures a sample a few cycles later. The weight
+rings were realigned only in the idle phase, so the update that followed took
+misaligned weights (638 mismatches). They now realign in the snoop phase as
+well (``doc/verification.rst``, Faults found by the bench). The sixth pass
+(``r10``) was laid out from ``d10e95b`` before the fault was found, and the
+seventh (``r11``) from ``b6fe0fb``.
 
 An earlier freeze at ``487de2a`` held ``NUM_COEF`` at 16. The fourth pass
 (``r08``) placed 99,279 cells from it against the requirements' estimate of
@@ -29,9 +38,10 @@ State at the freeze
      - value
      - from
    * - bench
-     - 15 of 15 items pass, 8 cycles a sample, latency 16, reseed 160
+     - 16 of 16 items pass (with ``save_abort``), 8 cycles a sample,
+       latency 16, reseed 160
      - ``signoff run --only lock,design,bench,coverage,mutants`` at
-       ``e2cfbc9`` (RTL of ``d10e95b``)
+       ``b6fe0fb``
    * - coverage
      - 99.1% of lines, 97.8% of branches, limit 90%
      - the same run
@@ -40,10 +50,10 @@ State at the freeze
      - the same run
    * - other sizes
      - the bench passes at ``NUM_COEF`` 14 (reseed 212) and 16 (reseed 272)
-     - ``make bench-sizes``, outside CI
+     - ``make bench-sizes``, outside CI, on a copy of the sources with the fix
    * - synthesis
-     - 84,020 cells, 16,564 flops (88,511 at 16 from the same RTL)
-     - ``make synth`` at ``d10e95b``
+     - 84,004 cells, 16,564 flops (84,020 at ``d10e95b``, 88,511 at 16)
+     - ``make synth`` at ``b6fe0fb`` (``r11``)
    * - placement, ideal clocks
      - worst setup -49.0 ps (func, SS), in the basis unit's narrowing
      - ``r09``, ``5_place``
@@ -51,8 +61,10 @@ State at the freeze
 Of the survivors, seven are the ones that the freeze at 16 listed as
 unobservable at the ports. The eighth, control mutant 99 in ``pimc_rls``, makes
 the engine wait in its idle phase instead of the snoop phase while it still
-enters the error phase in the same cycle. No test kills it, and
-``doc/verification.rst`` gives the reason.
+enters the error phase in the same cycle. Before the fix it was the mutant that
+matched the model in ``save_abort``. With the fix it differs only in the
+engine's clock-gate enable during the snoop, and ``doc/verification.rst`` gives
+the comparison that supports this, which is not a proof.
 
 Outline
 -------

@@ -89,7 +89,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-tests |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make cts`, `groute`, `route`, `eco`, `finish` | clock trees; global route with clock-pin slew splits and repair; detailed route and extraction; the ECO round on the routed database; fill, netlist, SPEF and GDS |
+| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits and repair; detailed route and extraction; slow clock leaves brought to their loads on the routed database and routed again; the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
 | `make views` | GDS, LEF, Liberty (SS and FF, one corner a session), netlist, SPEF and SDC for the top |
 | `make check-views` | reads the LEF, each Liberty and the netlist back as the top does and compares them with the block |
 | `make signoff` | every stage from a clean build, the whole sign-off run, then the project's reports |
