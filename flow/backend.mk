@@ -26,13 +26,13 @@ layout-image: $(REPORTS)/layout.png
 $(BUILD)/cts.inputs: $(BUILD)/5_place.odb FORCE
 	$(call stamp,PLACE CTS,$< flow/common.tcl flow/checks.tcl flow/clock_balance.tcl flow/stage.tcl flow/cts.tcl $(SDC))
 $(BUILD)/groute.inputs: $(BUILD)/6_cts.odb FORCE
-	$(call stamp,PLACE CTS ROUTE ECO,$< flow/common.tcl flow/checks.tcl flow/clock_balance.tcl flow/stage.tcl \
-	  flow/groute.tcl $(SDC))
+	$(call stamp,PLACE CTS ROUTE ECO PATCH,$< flow/common.tcl flow/checks.tcl flow/clock_balance.tcl flow/stage.tcl \
+	  flow/clock_leaves.tcl flow/groute.tcl $(SDC))
 $(BUILD)/route.inputs: $(BUILD)/7_global.odb FORCE
 	$(call stamp,PLACE CTS ROUTE,$< flow/common.tcl flow/clock_balance.tcl flow/stage.tcl flow/route.tcl $(SDC))
 $(BUILD)/patch.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,PLACE CTS ROUTE PATCH,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
-	  flow/stage.tcl flow/patch.tcl $(SDC))
+	  flow/stage.tcl flow/clock_leaves.tcl flow/patch.tcl $(SDC))
 $(BUILD)/eco.inputs: $(BUILD)/7_patch.odb FORCE
 	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_patch.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
 	  flow/stage.tcl flow/eco.tcl $(SDC))

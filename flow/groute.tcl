@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/clock_balance.tcl
 source flow/stage.tcl
+source flow/clock_leaves.tcl
 
 read_db $build/6_cts.odb
 read_libraries $::env(CTS_CORNERS)
@@ -76,6 +77,22 @@ global_route -start_incremental
 # The placement is legal already, and one detailed placement sets up the legalizer; without it the first
 # insertion stops on a division by zero (Opendp::pointOffMacro).
 detailed_placement
+
+# In r09 every register clock pin over 60 ps at TT after routing hung on a leaf buffer 25 to 55 um away,
+# mostly across a macro: the placer spreads an SRAM's read-data registers between its pin channel and the
+# read multiplexer by the other macros, and the tree builder's leaf clusters span them. Such a buffer is
+# brought to the nearest group of its loads, and each further group gets a copy of it.
+set near [expr {round($::env(PATCH_NEAR_UM) * [$block getDbUnitsPerMicron])}]
+set cluster [expr {round($::env(PATCH_CLUSTER_UM) * [$block getDbUnitsPerMicron])}]
+set ::emptied {}
+set leaves 0
+foreach name [far_leaf_nets $near $cluster] {
+  foreach inst [patch_leaf [$block findNet $name] $near $cluster] {
+    dict unset names [$inst getName]
+    incr leaves
+  }
+}
+puts $report "clock leaves brought to their loads: $leaves buffers moved or added"
 set split [split_clock_nets $::env(ROUTE_CLOCK_SLEW)]
 global_connect
 legalize_new $names

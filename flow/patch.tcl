@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/checks.tcl
 source flow/clock_balance.tcl
 source flow/stage.tcl
+source flow/clock_leaves.tcl
 
 # CLOCK LEAF PATCH ON THE ROUTED DATABASE
 # In r09 the 36 register clock pins over sign-off's 60 ps at TT (up to 131.6 ps) were all SRAM read-data
@@ -73,97 +74,6 @@ proc report_figures_at {file corner title} {
   }
   puts $file $line
   flush $file
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc centre {iterms} {
-  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
-  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
-}
-
-# Loads grouped by single linkage: two loads closer than the limit (Manhattan, database units) share a
-# group.
-proc load_groups {loads limit} {
-  set groups {}
-  foreach iterm $loads {
-    set here [[$iterm getInst] getLocation]
-    set joined [list $iterm]
-    set rest {}
-    foreach group $groups {
-      set near 0
-      foreach other $group {
-        if {[distance $here [[$other getInst] getLocation]] <= $limit} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        lappend joined {*}$group
-      } else {
-        lappend rest $group
-      }
-    }
-    set groups [lappend rest $joined]
-  }
-  return $groups
-}
-
-# Brings the driver of a slow leaf net to its loads. Returns the cells moved or added. A net that gives
-# loads to a copy keeps wires to their pins, so it is added to ::emptied to be routed again as well.
-proc patch_leaf {net near cluster} {
-  set block [ord::get_db_block]
-  set driver [driver_of $net]
-  if {$driver eq "" || ![is_buffer $driver]} {
-    puts $::report "  [$net getName]: driver [expr {$driver eq "" ? "a port" : [$driver getName]}] is not a buffer, left"
-    return {}
-  }
-  set groups [lsort -integer -index 1 [lmap group [load_groups [loads_of $net] $cluster] {
-    list $group [distance [$driver getLocation] [centre $group]]
-  }]]
-  set changed {}
-  lassign [lindex $groups 0] group gap
-  if {$gap > $near} {
-    set from [$driver getLocation]
-    $driver setLocation {*}[centre $group]
-    $driver setPlacementStatus PLACED
-    lappend changed $driver
-    puts $::report [format "  %s: %s moved %.1f um to its %d nearest loads" [$net getName] [$driver getName] \
-      [um $gap] [llength $group]]
-  }
-  foreach item [lrange $groups 1 end] {
-    lassign $item group gap
-    set index 0
-    while {[$block findInst "clkpatch_${index}_[$driver getName]"] ne "NULL" ||
-           [$block findNet "clkpatch_${index}_[$net getName]"] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] "clkpatch_${index}_[$driver getName]"]
-    set output [odb::dbNet_create $block "clkpatch_${index}_[$net getName]"]
-    $output setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-      set term [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        [$copy findITerm $term] connect $output
-      } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        [$copy findITerm $term] connect [$iterm getNet]
-      }
-    }
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    lappend ::emptied [$net getName]
-    $copy setLocation {*}[centre $group]
-    $copy setPlacementStatus PLACED
-    lappend changed $copy
-    puts $::report [format "  %s: copy %s for %d loads %.1f um from the driver" [$net getName] [$copy getName] \
-      [llength $group] [um $gap]]
-  }
-  return $changed
 }
 
 report_clock_balance $report $::env(PATCH_CORNER)

@@ -108,12 +108,14 @@ ROUTE_SETUP_MARGIN     = 10
 ROUTE_HOLD_MARGIN      = 15
 
 # PATCH
-# Leaf nets with a register clock pin over PATCH_CLOCK_SLEW at PATCH_CORNER (sign-off's 60 ps at TT,
-# less a margin) get their driver brought to their loads (flow/patch.tcl). Loads within PATCH_CLUSTER_UM
-# of each other form one group, and a driver within PATCH_NEAR_UM of its group stays.
+# Leaf buffers are brought to their loads at global route (flow/groute.tcl) and, for leaf nets with a
+# register clock pin still over PATCH_CLOCK_SLEW at PATCH_CORNER (sign-off's 60 ps at TT, less a margin),
+# on the routed database (flow/patch.tcl). Loads within PATCH_CLUSTER_UM of each other form one group,
+# and a group within PATCH_NEAR_UM of its driver stays on it. In r09 the slow leaves' buffers stood 25 to
+# 55 um from their loads.
 PATCH_CORNER     = TT
 PATCH_CLOCK_SLEW = 50
-PATCH_NEAR_UM    = 10
+PATCH_NEAR_UM    = 20
 PATCH_CLUSTER_UM = 20
 PATCH_ROUTE_ATTEMPTS = 4
 
