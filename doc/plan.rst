@@ -483,7 +483,10 @@ state, and no update is skipped. If no update is captured within 1,100 cycles
 of the command, the engine reads ``P`` itself and holds off captures until
 the read is done. The entry becomes valid when its copy is complete, and
 ``STATUS.SAVE_BUSY`` then clears. An event accepted during a save aborts it
-and leaves the entry invalid.
+and leaves the entry invalid. When an event accepted in cycle ``E`` aborts
+the engine's own read, the read still counts as running in ``E``, so the pass
+of a sample accepted in ``E`` is not captured. A sample accepted in ``E + 1``
+or later can be captured.
 
 Memories
 --------
