@@ -157,6 +157,7 @@ class Block:
         self.miss_done = {}
         self.last_recall_end = None
         self.save = None
+        self.read_aborted = None
 
     # REGISTERS
 
@@ -321,7 +322,9 @@ class Block:
 
     def save_holds_capture(self, c):
         save = self.save
-        return save is not None and save["source"] == "self" and save["hold_from"] <= c < save["done"]
+        if save is None:
+            return self.read_aborted == c
+        return save["source"] == "self" and save["hold_from"] <= c < save["done"]
 
     def match(self, sig, power_bin):
         hits = [e for e in range(ENTRIES) if self.tag_valid[e] and self.tag_sig[e] == sig]
@@ -411,6 +414,9 @@ class Block:
             self.events.append(event)
             self.newest = event
             self.waiting_miss = None
+            # An own read that this event aborts still holds off the capture of this cycle's sample.
+            if self.save_holds_capture(c):
+                self.read_aborted = c
             self.save = None
 
     def emit_done(self, c, event, hit):

@@ -5,7 +5,7 @@ import sys
 
 from . import arith
 from .arith import NUM_COEF, NTERM
-from .pimc_model import Block, KNOBS_LOW
+from .pimc_model import Block, KNOBS_LOW, SAMPLE_INTERVAL, SAVE_WAIT
 from .scenario import CMD, CTRL, SAVE_BIN, SAVE_SIG, Builder, ctrl
 
 
@@ -220,6 +220,25 @@ def test_recall_done():
     b.finish(c0 + 3400)
     result = run_block(b)
     assert result.evt == [(c0 + 3000, c0 + 3000 + NUM_COEF * NUM_COEF + 16, 1)], result.evt
+
+
+def test_save_abort_hold():
+    for after in (0, 1):
+        b = Builder("t", 10)
+        c0 = b.power_on()
+        t = b.traffic(c0 + 100, 150)
+        command = t + 200
+        b.write(command, CMD, 0x100)
+        event = command + KNOBS_LOW["ahb_delay"] + SAVE_WAIT + 50
+        b.event(event, 1, 1)
+        uplink = event + after
+        b.ref(uplink - 24, b.sample(), b.sample())
+        b.ul(uplink, b.sample())
+        b.traffic(uplink - 16, 4)
+        b.finish(uplink + 100)
+        result = run_block(b)
+        want = uplink + SAMPLE_INTERVAL if after == 0 else uplink
+        assert [c for c in result.captures if c >= event] == [want], (after, result.captures)
 
 
 def main():
