@@ -6,7 +6,7 @@ from pathlib import Path
 
 from . import arith
 from .arith import NUM_COEF, NTERM
-from .pimc_model import Block, KNOBS_LOW, RECALL_DONE, SAVE_WAIT
+from .pimc_model import Block, KNOBS_LOW, RECALL_DONE, SAMPLE_INTERVAL, SAVE_WAIT
 from .scenario import (CMD, CNT_FIFO_DROP, CNT_REF_DROP, CNT_RESEED, CNT_STALE, CNT_UL_DROP, CNT_UPDATE, CNT_ZERO,
                        CTRL, ID, MARK_IDLE_FROM, MARK_IDLE_TO, MARK_MEASURE_FROM, MARK_MEASURE_TO, SAVE_BIN,
                        SAVE_SIG, STATUS, Builder, coef, ctrl, evaluate, hclk_start, tag_bin, tag_sig, tick_at, tick_before,
@@ -822,19 +822,22 @@ def save_abort():
     t = b.traffic(c0 + 400, 400)
 
     # A save command reaches the core 9 cycles after its start tick, so the engine's own read starts its
-    # weight copy (NUM_COEF cycles) SAVE_WAIT + 10 cycles after the start. Each event lands in one cycle of
-    # that copy and misses, so it only aborts the save, and the captured sample comes 1 to 4 cycles later.
-    for entry, (copy_cycle, lag) in enumerate([(0, 0), (3, 2), (1, 3)]):
+    # weight copy (NUM_COEF cycles) SAVE_WAIT + 10 cycles after the start. Each event misses, so it only
+    # aborts the save. The first three land in the weight copy, and their sample comes 1 to 4 cycles later
+    # and is captured. The fourth lands 90 cycles into the read, inside the hold at both ends of the open
+    # timing, with a sample in its own cycle, so the capture moves to the next sample.
+    for entry, (read_cycle, offset) in enumerate([(0, 1), (3, 3), (1, 4), (90, 0)]):
         command = save(b, t + 300, entry, SIG_E ^ entry, 10 * entry)
-        event = command + SAVE_WAIT + 10 + copy_cycle
+        event = command + SAVE_WAIT + 10 + read_cycle
         b.event(event, SIG_C, 1)
-        uplink = event + 1 + lag
+        uplink = event + offset
         b.ref(uplink - 24, b.sample(), b.sample())
         b.ul(uplink, b.sample(0.2))
         t = b.traffic(uplink - 16, 240)
         result = probe(b)
-        if uplink not in result.captures:
-            raise ValueError(f"save_abort: the sample at {uplink} is not captured")
+        captured = uplink if offset else uplink + SAMPLE_INTERVAL
+        if [c for c in result.captures if uplink <= c <= captured] != [captured]:
+            raise ValueError(f"save_abort: the sample at {captured} is not the one captured")
         after = coefs_after_release(b, uplink)
         t = b.reads(max(t, after) + 100, [tag_bin(entry), CNT_UPDATE])
     b.finish(t + 300)
