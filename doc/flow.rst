@@ -170,8 +170,22 @@ Global route
   adjustments took the worst branch at global route from 143.0 to 43.6 ps
   off the mean, setup from -193.1 to -125.3 ps at SS and hold from -135.2 to
   -60.0 ps at FF.
+- Leaf buffers are brought to their loads (``flow/clock_leaves.tcl``): the
+  loads of each leaf net are grouped by distance (20 um, single linkage), the
+  buffer moves to the centre of its nearest group when that centre is more
+  than 20 um away, and each further group over 20 um from it gets a copy of
+  the buffer on the same input net. Every register keeps its number of
+  stages. In ``r09`` every register clock pin over 60 ps at TT (36, up to
+  131.6 ps) was an SRAM read-data register whose leaf buffer stood 25 to
+  55 um away, mostly on the far side of a macro. The placer spreads each
+  SRAM's read-data registers between its pin channel and the read
+  multiplexer by the other macros (``u_snap3``'s registers sit at x = 62 and
+  171 um, its pins at 177 um), so the tree builder's leaf clusters span a
+  macro or a channel, and the router took those leaf wires round the macros,
+  108 to 130 um for 28 to 54 um between pins. On ``r09``'s tree the rule
+  moves or adds 94 buffers on 89 leaf nets.
 - Leaf nets with a register pin over 50 ps at SS on the global routes are
-  split as in the tree stage, and only the changed nets are routed again.
+  then split as in the tree stage, and only the changed nets are routed again.
   Until ``r08`` a ``BUFx8`` was put in series in front of the slow pins
   instead. Four of ``r08``'s 40 such buffers stood in front of clock gates
   and delayed 862 registers by 32 to 38 ps, and the worst branch went from
@@ -210,30 +224,33 @@ Clock leaf patch
 
 ``flow/patch.tcl`` (``make patch``) reads the routed database and its
 parasitics at TT, the corner at which sign-off judges clock pins, and writes
-``7_patch.odb`` and ``7_patch.spef``.
+``7_patch.odb`` and ``7_patch.spef``. Leaf nets with a register clock pin over
+50 ps (sign-off's 60 ps less a margin) have their buffers brought to their
+loads as at global route (below), only the moved and new buffers are
+legalized, and only the nets on their pins, and the nets that lost loads to a
+copy, lose their wires and are routed again. With no pin over 50 ps the stage
+only extracts.
 
-- Each leaf net with a register clock pin over 50 ps (sign-off's 60 ps less
-  a margin) has its loads grouped by distance (20 um, single linkage). Its
-  buffer moves to the centre of the group nearest to it when that centre is
-  more than 10 um away, and each further group gets a copy of the buffer on
-  the same input net. Every register keeps its number of stages.
-- Only the moved and new buffers are legalized, with every other cell locked,
-  and only the nets on their pins, and the nets that lost loads to a copy,
-  lose their wires and are routed again. The router's first iteration still
-  walks the whole die.
-- In ``r09`` every register clock pin over 60 ps at TT (36, up to 131.6 ps)
-  was an SRAM read-data register whose leaf buffer stood 25 to 55 um away,
-  mostly on the far side of a macro. The placer spreads each SRAM's read-data
-  registers between its pin channel and the read multiplexer by the other
-  macros (``u_snap3``'s registers sit at x = 62 and 171 um, its pins at
-  177 um), so the tree builder's leaf clusters span a macro or a channel. The
-  router took those leaf wires round the macros, 108 to 130 um for 28 to
-  54 um between pins.
+- The router's first iteration still walks the whole die. On ``r09``'s
+  routed database the 12 buffers of the 10 slow leaf nets took 25 minutes for
+  that iteration, which ended with 3,070 violations, nearly all M1 and M2
+  spacing, and the second iteration had taken them only to 2,994 at 40% of
+  the die after 12 minutes, so that run was stopped (``r10``). A fix on the
+  routed database costs hours on this block, so the leaves are now brought to
+  their loads at global route, and this stage is the check after routing.
+- The first try stopped ten minutes in on ``DRT-1231`` at
+  ``pass_d[5]/SE``, a pin of the untouched scan-enable net far from every
+  moved buffer. A second ``detailed_route`` in the same session then routed
+  the whole block again (14,385 violations at 60% of its first iteration, as
+  in a full route). The stage now lists such pins in
+  ``7_patch_blocked.txt`` and stops, and make starts it again with those nets'
+  wires taken off as well, up to four times.
 
 ECO
 ---
 
-``flow/eco.tcl`` works on the patched database with its extracted parasitics.
+``flow/eco.tcl`` works on the database of the patch stage with its extracted
+parasitics.
 
 - Swaps between flavours keep each cell's outline and pins, so the routed
   wires stand. Setup swaps cells on each failing path to the next faster
