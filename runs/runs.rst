@@ -121,6 +121,19 @@ clocks and says little. Overflow and DRC come with routing.
      - 97,123
      - 14,777 (cells only)
 
+   * - ``r10_patch_trial``
+     - RTL ``d10e95b``, ``r09``'s routed database, flow ``9f66d69``
+     - clock leaf patch (stopped in its route), ECO with real margins,
+       finish and sign-off (``SIGNOFF FAIL``, 26 passed; slack only on its
+       stale pending row; open: clocks)
+     - +3.8 (SS, sign-off)
+     - 0.0
+     - +7.1 (FF, sign-off; SS +14.4)
+     - 0
+     - 0 router violations (``r09``'s routes); DRC pass
+     - 97,123
+     - 14,777 (cells only)
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r09`` (``signoff run ... --record`` through
 ``make signoff``).
