@@ -228,8 +228,9 @@ parasitics at TT, the corner at which sign-off judges clock pins, and writes
 50 ps (sign-off's 60 ps less a margin) have their buffers brought to their
 loads as at global route (below), only the moved and new buffers are
 legalized, and only the nets on their pins, and the nets that lost loads to a
-copy, lose their wires and are routed again. With no pin over 50 ps the stage
-only extracts.
+copy, lose their wires and are routed again. The route is off
+(``LEAF_REROUTE = 0``) until it converges on this block, and the stage then
+lists the slow pins, changes nothing and only extracts.
 
 - The router's first iteration still walks the whole die. On ``r09``'s
   routed database the 12 buffers of the 10 slow leaf nets took 25 minutes for
@@ -237,7 +238,8 @@ only extracts.
   spacing, and the second iteration had taken them only to 2,994 at 40% of
   the die after 12 minutes, so that run was stopped (``r10``). A fix on the
   routed database costs hours on this block, so the leaves are now brought to
-  their loads at global route, and this stage is the check after routing.
+  their loads at global route, and this stage is the check after routing,
+  with its route switched off.
 - The first try stopped ten minutes in on ``DRT-1231`` at
   ``pass_d[5]/SE``, a pin of the untouched scan-enable net far from every
   moved buffer. A second ``detailed_route`` in the same session then routed

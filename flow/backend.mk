@@ -1,4 +1,4 @@
-export $(filter CTS_% ROUTE_% PATCH_% ECO_% FINISH_%,$(.VARIABLES))
+export $(filter CTS_% ROUTE_% PATCH_% LEAF_% ECO_% FINISH_%,$(.VARIABLES))
 
 KLAYOUT = klayout
 VIEWS   = $(BUILD)/views
@@ -31,7 +31,7 @@ $(BUILD)/groute.inputs: $(BUILD)/6_cts.odb FORCE
 $(BUILD)/route.inputs: $(BUILD)/7_global.odb FORCE
 	$(call stamp,PLACE CTS ROUTE,$< flow/common.tcl flow/clock_balance.tcl flow/stage.tcl flow/route.tcl $(SDC))
 $(BUILD)/patch.inputs: $(BUILD)/7_route.odb FORCE
-	$(call stamp,PLACE CTS ROUTE PATCH,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
+	$(call stamp,PLACE CTS ROUTE PATCH LEAF,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
 	  flow/stage.tcl flow/clock_leaves.tcl flow/patch.tcl $(SDC))
 $(BUILD)/eco.inputs: $(BUILD)/7_patch.odb FORCE
 	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_patch.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \

@@ -80,9 +80,18 @@ report_clock_balance $report $::env(PATCH_CORNER)
 report_figures_at $report $::env(PATCH_CORNER) "routed, extracted"
 set slow [report_slow_pins "before" $::env(PATCH_CLOCK_SLEW)]
 
+# The incremental route walks the whole die and did not converge on r09's database in under an hour
+# (runs/r10_patch_trial.rst), so it runs only with LEAF_REROUTE = 1; otherwise the slow pins are listed.
 set changed {}
 set emptied {}
-if {[dict size $slow]} {
+if {[dict size $slow] && !$::env(LEAF_REROUTE)} {
+  dict for {net list} $slow {
+    foreach {pin slew} $list {
+      puts $report [format "  %.1f ps  %s" $slew $pin]
+    }
+  }
+  puts $report "LEAF_REROUTE is 0: no leaf changed"
+} elseif {[dict size $slow]} {
   global_route -start_incremental
   set near [expr {round($::env(PATCH_NEAR_UM) * [$block getDbUnitsPerMicron])}]
   set cluster [expr {round($::env(PATCH_CLUSTER_UM) * [$block getDbUnitsPerMicron])}]

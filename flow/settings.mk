@@ -118,6 +118,10 @@ PATCH_CLOCK_SLEW = 50
 PATCH_NEAR_UM    = 20
 PATCH_CLUSTER_UM = 20
 PATCH_ROUTE_ATTEMPTS = 4
+# The patch stage's route, off until the incremental route converges on this block
+# (runs/r10_patch_trial.rst). A setting of its own, so that the global-route stage's stamp, which holds
+# the PATCH settings, does not change with it.
+LEAF_REROUTE     = 0
 
 # ECO
 ECO_CLOCK_SLEW   = 50
