@@ -15,35 +15,37 @@ on the AHB-Lite fabric clock.
 The picture is the routed layout of the fifth pass (`r09`), the first on the
 12-coefficient design; `runs/placement.png` shows its placement by unit.
 
-**The design is not signed off.** The RTL is frozen at `d10e95b` with
-`NUM_COEF` at 12 (`runs/rtl_freeze.rst`). It came down from 16 because the
-fourth pass (`r08`) placed 99,279 cells against the requirements' estimate
-of about 49,000; at 12 the design places 83,373 cells before the tree, and
-the specification's size section says where the difference from the
-estimate lies. The fifth pass (`r09`, `runs/r09_fifth_pass.rst`) ran every
-stage to GDS in a fresh clone, then `make signoff SIGNOFF_ARGS=--record`,
-the project's reports, `make views` and `make check-views` on the same
-build. Sign-off reads `SIGNOFF OPEN`: 25 checks pass, and slack and clocks
-fail, each with its figure in `signoff/pending`. Setup is met at SS
-(+3.8 ps) and the port registers sit within 48.6 ps of the mean (limit 50).
-Hold misses by 0.06 ps at SS on one port path (`scan_in[3]`), and 36 SRAM
-read-data registers see up to 131.6 ps of clock slew at TT against 60 ps.
-`signoff run --release` on the same build reads `SIGNOFF FAIL` on those two
-(`runs/release.rst`). The table's layout figures come from `r09`.
+**The design is not signed off.** The RTL is frozen at `b6fe0fb` with
+`NUM_COEF` at 12 (`runs/rtl_freeze.rst`). That commit changes one line of the
+earlier freeze at `d10e95b`: a new bench run, `save_abort`, found that an
+event aborting the RLS engine's own save read during its weight copy left the
+weight rings misaligned for the next update, and they now realign during the
+snoop as well. Bench, coverage and mutants pass on `b6fe0fb`. The fifth pass
+(`r09`, `runs/r09_fifth_pass.rst`) laid out `d10e95b` to GDS and read
+`SIGNOFF OPEN` with 25 checks passed, missing hold by 0.06 ps at SS on one port
+path and clock-pin slew (131.6 ps at TT against 60 ps on 36 SRAM read-data
+registers). The sixth run (`r10`, `runs/r10_patch_trial.rst`) on the same
+routes closed hold at sign-off once the ECO's margins took effect (+7.1 ps at
+FF), and showed that moving the slow clock leaves after routing costs hours of
+incremental routing, so the leaves are now brought to their loads at global
+route. The seventh pass (`r11`) lays out `b6fe0fb` with both fixes and was
+still routing when this was written, so no layout of the frozen RTL is signed
+off yet. The table's layout figures come from `r09` and `r10`, on the
+`d10e95b` netlist; the function figures from `b6fe0fb`.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | sign-off `r09` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r09` | met |
-| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | sign-off `r09` | met |
-| bit-exact against the model | every run | 15 of 15 bench items pass on RTL | sign-off `r09` | met |
-| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | sign-off `r09` | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `r09` | met |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | the same run at `b6fe0fb` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | the same run at `b6fe0fb` | met |
+| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | the same run at `b6fe0fb` | met |
+| bit-exact against the model | every run | 16 of 16 bench items pass on RTL (with `save_abort`) | `signoff run --only lock,design,bench,coverage,mutants` at `b6fe0fb` | met |
+| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `b6fe0fb` | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `b6fe0fb` | met |
 | netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r09` | met |
 | setup at SS, OCV 5% | no negative slack | +3.8 ps (func); shift +667.6 ps | sign-off `r09` | met |
-| hold at SS, TT, FF | no negative slack | -0.06 ps at SS on `scan_in[3]` into `u_csnap.wdata_q[3]` (1 endpoint); +6.0 ps at TT, +2.2 ps at FF | sign-off `r09` | miss |
+| hold at SS, TT, FF | no negative slack | +14.4 ps at SS, +13.4 ps at TT, +7.1 ps at FF (`r09`: -0.06 ps at SS on `scan_in[3]`) | sign-off `r10` (`d10e95b` netlist) | met on `r10`; `b6fe0fb` not laid out yet |
 | accumulate loops | close in one cycle at 1.0 GHz | +693.1 ps at SS, extracted | `make acc-loops` on `r09` | met |
-| clock-pin slew | 60 ps at TT | 131.6 ps, 36 of 16,564 register clock pins over (SRAM read-data registers) | sign-off `r09` | miss |
+| clock-pin slew | 60 ps at TT | 131.6 ps, 36 of 16,564 register clock pins over (SRAM read-data registers) | sign-off `r09` and `r10` | miss |
 | port-register skew | 50 ps at SS (sign-off) | 48.6 ps | sign-off `r09` | met |
 | signal slew, capacitance, fanout | 320 ps and the kit's limits | none over | sign-off `r09` | met |
 | SLVT share | at most 28% of cells | 0.32% of 97,123 | `make slvt-share` on `r09` | met |
