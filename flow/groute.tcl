@@ -81,15 +81,19 @@ detailed_placement
 # In r09 every register clock pin over 60 ps at TT after routing hung on a leaf buffer 25 to 55 um away,
 # mostly across a macro: the placer spreads an SRAM's read-data registers between its pin channel and the
 # read multiplexer by the other macros, and the tree builder's leaf clusters span them. Such a buffer is
-# brought to the nearest group of its loads, and each further group gets a copy of it.
+# brought to the nearest group of its loads, and each further group gets a copy of it. The rule is off
+# (ROUTE_LEAF_MOVES = 0): in r11 it moved or added buffers on about 90 leaf nets, and global-route repair
+# then met -86 ps of setup and 2,230 hold misses down to -128 ps, against +10 ps and -6 ps in r09.
 set near [expr {round($::env(PATCH_NEAR_UM) * [$block getDbUnitsPerMicron])}]
 set cluster [expr {round($::env(PATCH_CLUSTER_UM) * [$block getDbUnitsPerMicron])}]
 set ::emptied {}
 set leaves 0
-foreach name [far_leaf_nets $near $cluster] {
-  foreach inst [patch_leaf [$block findNet $name] $near $cluster] {
-    dict unset names [$inst getName]
-    incr leaves
+if {$::env(ROUTE_LEAF_MOVES)} {
+  foreach name [far_leaf_nets $near $cluster] {
+    foreach inst [patch_leaf [$block findNet $name] $near $cluster] {
+      dict unset names [$inst getName]
+      incr leaves
+    }
   }
 }
 puts $report "clock leaves brought to their loads: $leaves buffers moved or added"

@@ -100,6 +100,8 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 ROUTE_CONGESTION_ITERATIONS = 100
 ROUTE_MAX_OVERFLOW     = 0
 ROUTE_CLOCK_SLEW       = 50
+# Leaf buffers brought to their loads (flow/groute.tcl), off since the r11 trial
+ROUTE_LEAF_MOVES       = 0
 # Extracted slews in r07 passed the 320 ps limit by up to 32% on 1- to 4-load nets of 57 to 122 um driven
 # by BUFx2, INVx1 and SDFHx1 (ties aside), which global-route repair at a 10% margin had passed.
 ROUTE_SLEW_MARGIN      = 30
