@@ -170,7 +170,8 @@ Global route
   adjustments took the worst branch at global route from 143.0 to 43.6 ps
   off the mean, setup from -193.1 to -125.3 ps at SS and hold from -135.2 to
   -60.0 ps at FF.
-- Leaf buffers are brought to their loads (``flow/clock_leaves.tcl``): the
+- Leaf buffers can be brought to their loads (``flow/clock_leaves.tcl``,
+  ``ROUTE_LEAF_MOVES``, off): the
   loads of each leaf net are grouped by distance (20 um, single linkage), the
   buffer moves to the centre of its nearest group when that centre is more
   than 20 um away, and each further group over 20 um from it gets a copy of
@@ -183,7 +184,11 @@ Global route
   171 um, its pins at 177 um), so the tree builder's leaf clusters span a
   macro or a channel, and the router took those leaf wires round the macros,
   108 to 130 um for 28 to 54 um between pins. On ``r09``'s tree the rule
-  moves or adds 94 buffers on 89 leaf nets.
+  moves or adds 94 buffers on 89 leaf nets. In ``r11`` it was on, and the
+  repairs at global route then stood at -86 ps of setup over 502 endpoints
+  and 2,230 hold misses down to -128 ps, against +10 ps and -6 ps in
+  ``r09``. ``r12`` runs from the same tree with the rule off, and the two
+  global routes are compared in ``runs/r11_r12_passes.rst``.
 - Leaf nets with a register pin over 50 ps at SS on the global routes are
   then split as in the tree stage, and only the changed nets are routed again.
   Until ``r08`` a ``BUFx8`` was put in series in front of the slow pins
@@ -237,9 +242,9 @@ lists the slow pins, changes nothing and only extracts.
   that iteration, which ended with 3,070 violations, nearly all M1 and M2
   spacing, and the second iteration had taken them only to 2,994 at 40% of
   the die after 12 minutes, so that run was stopped (``r10``). A fix on the
-  routed database costs hours on this block, so the leaves are now brought to
-  their loads at global route, and this stage is the check after routing,
-  with its route switched off.
+  routed database costs hours on this block, so the same rule was tried at
+  global route (below), and this stage is the check after routing, with its
+  route switched off.
 - The first try stopped ten minutes in on ``DRT-1231`` at
   ``pass_d[5]/SE``, a pin of the untouched scan-enable net far from every
   moved buffer. A second ``detailed_route`` in the same session then routed
