@@ -126,6 +126,15 @@ global placement, ``repair_design`` with 20% slew and capacitance margins, then
 detailed placement. Clock wires are estimated on M5 (``set_wire_rc -clock
 -layer M5``), because the kit's estimate of 51 ohm/um is 2.7 times M5's.
 
+After global placement, each SRAM's read-data registers and read clock gate
+are brought into the half channel before its pins (``PLACE_READ_REGION_UM``,
+7 um from the pin edge), keeping their height, and the detailed placer
+legalizes them there. The placer had spread them between the pin channel and
+the read multiplexer by the other macros, and the tree stage then moved each
+read gate to the centre of its registers, across a macro from the SRAM's pins
+(``runs/r11_r12_passes.rst``). Placement regions for them stopped the global
+placer (``GPL-0305``).
+
 Clock tree
 ----------
 
@@ -184,11 +193,11 @@ Global route
   171 um, its pins at 177 um), so the tree builder's leaf clusters span a
   macro or a channel, and the router took those leaf wires round the macros,
   108 to 130 um for 28 to 54 um between pins. On ``r09``'s tree the rule
-  moves or adds 94 buffers on 89 leaf nets. In ``r11`` it was on, and the
-  repairs at global route then stood at -86 ps of setup over 502 endpoints
-  and 2,230 hold misses down to -128 ps, against +10 ps and -6 ps in
-  ``r09``. ``r12`` runs from the same tree with the rule off, and the two
-  global routes are compared in ``runs/r11_r12_passes.rst``.
+  moves or adds 94 buffers on 89 leaf nets. ``r11`` ran with the rule and
+  ``r12`` without it from the same tree, and both met far worse timing at
+  global route than ``r09`` for a cause elsewhere
+  (``runs/r11_r12_passes.rst``), so the rule stays off until a pass has been
+  judged with it.
 - Leaf nets with a register pin over 50 ps at SS on the global routes are
   then split as in the tree stage, and only the changed nets are routed again.
   Until ``r08`` a ``BUFx8`` was put in series in front of the slow pins

@@ -82,8 +82,8 @@ detailed_placement
 # mostly across a macro: the placer spreads an SRAM's read-data registers between its pin channel and the
 # read multiplexer by the other macros, and the tree builder's leaf clusters span them. Such a buffer is
 # brought to the nearest group of its loads, and each further group gets a copy of it. The rule is off
-# (ROUTE_LEAF_MOVES = 0): in r11 it moved or added buffers on about 90 leaf nets, and global-route repair
-# then met -86 ps of setup and 2,230 hold misses down to -128 ps, against +10 ps and -6 ps in r09.
+# (ROUTE_LEAF_MOVES = 0) until a pass has been judged with it: r11 ran with it and r12 without it from the
+# same tree, and both met far worse timing at global route than r09, for a cause elsewhere.
 set near [expr {round($::env(PATCH_NEAR_UM) * [$block getDbUnitsPerMicron])}]
 set cluster [expr {round($::env(PATCH_CLUSTER_UM) * [$block getDbUnitsPerMicron])}]
 set ::emptied {}

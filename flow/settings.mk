@@ -67,6 +67,9 @@ SCAN_ENABLE_FANOUT = 32
 PLACE_DENSITY     = 0.62
 PLACE_GLOBAL_OPTIONS = -timing_driven -routability_driven
 PLACE_PAD         = 1
+# Depth from each SRAM's pin edge of the region that holds its read-data registers and read clock gate
+# (flow/place.tcl), half the 14 um pair channel; 0 leaves them free
+PLACE_READ_REGION_UM = 7
 PLACE_SLEW_MARGIN = 20
 PLACE_CAP_MARGIN  = 20
 PLACE_CLOCK_LAYER = M5
@@ -100,7 +103,7 @@ ROUTE_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10
 ROUTE_CONGESTION_ITERATIONS = 100
 ROUTE_MAX_OVERFLOW     = 0
 ROUTE_CLOCK_SLEW       = 50
-# Leaf buffers brought to their loads (flow/groute.tcl), off since the r11 trial
+# Leaf buffers brought to their loads (flow/groute.tcl), off until a pass is judged with it
 ROUTE_LEAF_MOVES       = 0
 # Extracted slews in r07 passed the 320 ps limit by up to 32% on 1- to 4-load nets of 57 to 122 um driven
 # by BUFx2, INVx1 and SDFHx1 (ties aside), which global-route repair at a 10% margin had passed.

@@ -134,6 +134,30 @@ clocks and says little. Overflow and DRC come with routing.
      - 97,123
      - 14,777 (cells only)
 
+   * - ``r11_r12_passes``
+     - RTL ``b6fe0fb``; ``r11`` flow ``3484e90`` (leaf rule on), ``r12``
+       flow ``7b13722`` from ``r11``'s tree (rule off)
+     - global route, stopped: timing far from met
+     - -86.1 / -97.2 (SS, global route, repaired)
+     - -8,776 / -14,286 (endpoints)
+     - -89.9 / -96.5 (FF, global route, repair stopped)
+     - 0
+     -
+     - 96,452 after the tree
+     - 14,654 after the tree
+
+   * - ``r11_r12_passes`` (``r13``)
+     - RTL ``b6fe0fb``, flow ``a03afed`` with the read ports placed before
+       their SRAMs
+     - global route, stopped: setup and the port-register window not met
+     - -31.6 (SS, global route, repaired)
+     - -226.5
+     - -6.7 (FF, global route)
+     - 0
+     -
+     - 99,382
+     - 14,970
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r09`` (``signoff run ... --record`` through
 ``make signoff``).

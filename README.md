@@ -20,18 +20,27 @@ The picture is the routed layout of the fifth pass (`r09`), the first on the
 earlier freeze at `d10e95b`: a new bench run, `save_abort`, found that an
 event aborting the RLS engine's own save read during its weight copy left the
 weight rings misaligned for the next update, and they now realign during the
-snoop as well. Bench, coverage and mutants pass on `b6fe0fb`. The fifth pass
-(`r09`, `runs/r09_fifth_pass.rst`) laid out `d10e95b` to GDS and read
-`SIGNOFF OPEN` with 25 checks passed, missing hold by 0.06 ps at SS on one port
-path and clock-pin slew (131.6 ps at TT against 60 ps on 36 SRAM read-data
-registers). The sixth run (`r10`, `runs/r10_patch_trial.rst`) on the same
-routes closed hold at sign-off once the ECO's margins took effect (+7.1 ps at
-FF), and showed that moving the slow clock leaves after routing costs hours of
-incremental routing, so the leaves are now brought to their loads at global
-route. The seventh pass (`r11`) lays out `b6fe0fb` with both fixes and was
-still routing when this was written, so no layout of the frozen RTL is signed
-off yet. The table's layout figures come from `r09` and `r10`, on the
-`d10e95b` netlist; the function figures from `b6fe0fb`.
+snoop as well. Bench, coverage and mutants pass on `b6fe0fb`.
+
+No layout of `b6fe0fb` is signed off yet. The fifth pass (`r09`,
+`runs/r09_fifth_pass.rst`) laid out `d10e95b` to GDS and read `SIGNOFF OPEN`
+with 25 checks passed, missing hold by 0.06 ps at SS on one port path and
+clock-pin slew (131.6 ps at TT against 60 ps on 36 SRAM read-data registers).
+On the same routes (`r10`, `runs/r10_patch_trial.rst`), the ECO's setup and
+hold margins, which had come to zero, closed hold at sign-off (+7.1 ps at
+FF); moving the slow clock leaves after routing cost hours of incremental
+routing and was stopped. The passes of `b6fe0fb` (`r11`, `r12`,
+`runs/r11_r12_passes.rst`) stopped at global route at -86 and -97 ps of
+setup: the tree stage had moved two SRAM read clock gates to the centre of
+read-data registers spread across the macros, and a delay-chain net to them
+crossed two macros. With those registers and gates now placed before their
+SRAM's pins, `r13` ended its global route at -31.6 ps of setup at SS (the
+worst on the input-port path from `evt_valid` into `u_rls.sel_a_pi`) and
+-6.7 ps of hold at FF, with the port registers from -34.1 to +81.1 ps about
+the mean, so no detailed route was started. Those port paths and the
+port-register window are the next pass's first targets. The table's
+layout figures come from `r09` and `r10`, on the `d10e95b` netlist; the
+function figures from `b6fe0fb`.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
