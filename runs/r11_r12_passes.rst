@@ -131,6 +131,12 @@ logic takes about 335 ps at SS, and the register's clock comes early against
 the mean arrival that the budget counts from. ``r09``'s worst sign-off path
 was of the same kind (``evt_valid`` into ``u_cache.u_recall.select_lo[2]``,
 +3.8 ps). The port registers also spread from -34.1 to +81.1 ps about the
-mean at global route, where sign-off allows 50 ps. The change is kept, and
+mean at global route, where sign-off allows 50 ps. The latest of them,
+``u_cache.u_recall.select_lo[3]``, hangs below ``clkbuf_4_7__f_u_cache.gclk``,
+whose net carries 36.8 fF on the global routes, and the leaf buffer after it
+comes 112.5 ps later at SS; ``clkbuf_leaf_7_core_clk`` takes 61 to 69 ps the
+same way. Clock nets that the global router takes round the macros are
+therefore still the largest error, now between the tree's branches rather
+than at the read gates. The change is kept, and
 the next pass starts from it with the port registers' window and these port
 paths as the first targets at global route; no detailed route was started.
