@@ -218,6 +218,37 @@ proc repair_clock_slew {limit {skip_macros 0}} {
   return $added
 }
 
+# A copy of a clock net's driver, on the same input nets, that takes the given loads on a net of its own
+# and stands at their centre. Its name and its net's carry the prefix and the first free index.
+proc copy_driver {driver net loads prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst "${prefix}_${index}_[$driver getName]"] ne "NULL" ||
+         [$block findNet "${prefix}_${index}_[$net getName]"] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "${prefix}_${index}_[$driver getName]"]
+  set output [odb::dbNet_create $block "${prefix}_${index}_[$net getName]"]
+  $output setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set term [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      [$copy findITerm $term] connect $output
+    } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      [$copy findITerm $term] connect [$iterm getNet]
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set cx [expr {round([mean [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]])}]
+  set cy [expr {round([mean [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]])}]
+  $copy setLocation $cx $cy
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
 # A clock net whose register pins are slow at the slowest loaded corner is split in two along its longer
 # side: a copy of its driver, on the same input nets, takes the half of the loads further from the
 # driver and stands at their centre. Both halves keep the number of stages, so the split shortens the
@@ -246,29 +277,7 @@ proc split_clock_nets {limit} {
     set origin [lindex [$driver getLocation] $axis]
     set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $origin)}] }]]
     set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
-    set index 0
-    while {[$block findInst "clksplit_${index}_[$driver getName]"] ne "NULL" || [$block findNet "clksplit_${index}_$name"] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] "clksplit_${index}_[$driver getName]"]
-    set output [odb::dbNet_create $block "clksplit_${index}_$name"]
-    $output setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-      set term [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        [$copy findITerm $term] connect $output
-      } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        [$copy findITerm $term] connect [$iterm getNet]
-      }
-    }
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    set cx [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]])}]
-    set cy [expr {round([mean [lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]])}]
-    $copy setLocation $cx $cy
-    $copy setPlacementStatus PLACED
+    copy_driver $driver $net $far clksplit
     incr copies
   }
   return $copies

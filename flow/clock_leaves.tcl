@@ -63,29 +63,8 @@ proc patch_leaf {net near cluster} {
     lassign $item group gap
     set gap [distance [$driver getLocation] [centre $group]]
     if {$gap <= $near} continue
-    set index 0
-    while {[$block findInst "clkpatch_${index}_[$driver getName]"] ne "NULL" ||
-           [$block findNet "clkpatch_${index}_[$net getName]"] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $block [$driver getMaster] "clkpatch_${index}_[$driver getName]"]
-    set output [odb::dbNet_create $block "clkpatch_${index}_[$net getName]"]
-    $output setSigType CLOCK
-    foreach iterm [$driver getITerms] {
-      set term [[$iterm getMTerm] getName]
-      if {[$iterm isOutputSignal]} {
-        [$copy findITerm $term] connect $output
-      } elseif {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        [$copy findITerm $term] connect [$iterm getNet]
-      }
-    }
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
-    }
+    set copy [copy_driver $driver $net $group clkpatch]
     lappend ::emptied [$net getName]
-    $copy setLocation {*}[centre $group]
-    $copy setPlacementStatus PLACED
     lappend changed $copy
     puts $::report [format "  %s: copy %s for %d loads %.1f um from the driver" [$net getName] [$copy getName] \
       [llength $group] [um $gap]]
