@@ -125,6 +125,11 @@ synthesis to global route in a clone of ``a03afed`` with the change:
      - 42.5 ps; -34.1 ps (``u_rls.sel_a_pi``) to +81.1 ps
        (``u_cache.u_recall.select_lo[3]``), against sign-off's 50 ps
 
+``runs/placement_r13.png`` shows ``r13`` after its global route, cells
+coloured by unit (``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py``). The pair channels now hold the snapshot
+units' registers from top to bottom.
+
 The worst setup endpoint left is ``u_rls.sel_a_pi``, on a path from
 ``evt_valid``: the port's budget leaves about 470 ps inside the block, the
 logic takes about 335 ps at SS, and the register's clock comes early against
