@@ -140,8 +140,15 @@ mean at global route, where sign-off allows 50 ps. The latest of them,
 ``u_cache.u_recall.select_lo[3]``, hangs below ``clkbuf_4_7__f_u_cache.gclk``,
 whose net carries 36.8 fF on the global routes, and the leaf buffer after it
 comes 112.5 ps later at SS; ``clkbuf_leaf_7_core_clk`` takes 61 to 69 ps the
-same way. Clock nets that the global router takes round the macros are
-therefore still the largest error, now between the tree's branches rather
-than at the read gates. The change is kept, and
+same way. Both nets cross ``u_snap1``: ``clkbuf_4_7__f_u_cache.gclk`` stands
+in the ``u_snap0``/``u_snap1`` pair channel at (64.9, 32.7) um and drives
+eight leaf buffers in the central channel at x = 90 to 104 um, and
+``delaybuf_112_core_clk`` at (88.7, 77.2) um drives
+``clkbuf_leaf_7_core_clk`` at (65.1, 52.4) um. Clock nets that cross the
+macros, which the global router takes round them, are therefore still the
+largest error, now between the tree's branches rather than at the read
+gates. Why the router does not take them straight across on M6 (capacity
+over the macros, the grid's straps there, or the order of routing) was not
+examined. The change is kept, and
 the next pass starts from it with the port registers' window and these port
 paths as the first targets at global route; no detailed route was started.
