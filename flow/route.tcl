@@ -25,7 +25,10 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 # A net that the router cannot reach stops it with an error, and the database is kept for inspection.
-if {[catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1} message]} {
+# The router writes its violations after every iteration as well, one file an iteration beside the report,
+# so that a route that converges slowly shows where its violations stay before it ends: r14's stopped after ten
+# iterations with nothing to read.
+if {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
   close $report
   write_db $build/7_route_failed.odb
   error $message
