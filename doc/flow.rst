@@ -121,12 +121,14 @@ analysis (0 in func, 1 in shift), so the gate adds no timed path.
 Placement
 ---------
 
-Target density 0.62, one site of padding, timing- and routability-driven
-global placement, ``repair_design`` with 20% slew and capacitance margins, then
-detailed placement. On the frozen RTL the placer does not keep the 0.62: the
-padded cells fill 66% of the free area, and it places at a uniform 0.67
-instead (``GPL-0302``), so the setting has no effect there
-(``runs/r14_sixth_pass.rst``). Clock wires are estimated on M5 (``set_wire_rc -clock
+Target density 0.62, no padding, timing- and routability-driven global
+placement, ``repair_design`` with 20% slew and capacitance margins, then
+detailed placement. With one site of padding a side, as up to ``r14``, the
+padded cells of the frozen RTL filled 66% of the free area, and the placer
+replaced the 0.62 by a uniform 0.67 (``GPL-0302``,
+``runs/r14_sixth_pass.rst``). Without it (``r17``) the placer keeps the
+target, setup with ideal clocks went from -71.2 to -33.7 ps, and the
+detailed route converged no worse (``runs/r17_seventh_pass.rst``). Clock wires are estimated on M5 (``set_wire_rc -clock
 -layer M5``), because the kit's estimate of 51 ohm/um is 2.7 times M5's.
 
 After global placement, each SRAM's read-data registers and read clock gate
@@ -193,6 +195,14 @@ own (``ICGx4``).
   matched by delaying the others. In the same trials the worst branch stayed
   48 ps late with the mean as the target, and came to 17.4 ps off with the
   raised target, for about 600 delay buffers and 40 ps more insertion delay.
+  A branch's delay buffers stand at its driver. Delay that every branch below
+  one clock net needs goes once on that net (``hoist_moves``,
+  ``CTS_BALANCE_HOIST``): where every load of the net above a branch's
+  driver drives a branch to be delayed, the smallest of their steps moves up,
+  level by level. In ``r17`` each of the coefficient bank's 24 gates had
+  drawn a chain of eight or nine buffers at its output, and the 79 of them
+  legalized into one 10 um tile above ``u_snap1`` held 564 of the router's
+  6,190 violations after iteration 1 (``runs/r17_seventh_pass.rst``).
 - Setup and hold are then repaired with margins of 10 and 15 ps.
 
 Global route
@@ -262,7 +272,9 @@ Detailed route
 M2 to M7 and extracts the parasitics (``7_route.spef``). The router needs about
 36 GB at 8 threads, and two hours at about 95,000 cells. Violations are
 reported, and the run goes on to the sign-off, whose routing check fails on
-them.
+them. The router writes its violations after every iteration from the
+second on (``route_drc.rpt-N.rpt``), so that a route that converges slowly
+shows where they gather before it ends.
 
 Clock leaf patch
 ----------------

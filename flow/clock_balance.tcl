@@ -188,8 +188,73 @@ proc apply_moves {moves sign} {
   return $moved
 }
 
+# Delay that every branch below one clock net needs goes once on that net instead of once on each branch:
+# where all loads of the net above a branch's driver drive branches to be delayed, the smallest of their
+# steps less one moves up to that net, level by level. In r17 the 24 gates of the coefficient bank, most of them on
+# the leaf nets of one tree, each got eight or nine delay buffers at its own output, and the 79 of them that were
+# legalized into one 10 um tile above u_snap1 held 564 of the router's 6,190 violations after its second
+# iteration (runs/r17_seventh_pass.rst). Returns the moves with the delays hoisted.
+proc hoist_moves {moves} {
+  set positive [dict create]
+  set hoisted {}
+  foreach move $moves {
+    lassign $move branch steps
+    if {$steps > 0} {
+      dict set positive $branch $steps
+    } else {
+      lappend hoisted $move
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set groups [dict create]
+    dict for {branch steps} $positive {
+      set driver [driver_of $branch]
+      if {$driver eq ""} continue
+      if {[is_gate $driver]} {
+        set above [[$driver findITerm CLK] getNet]
+      } elseif {[is_buffer $driver]} {
+        set above [[$driver findITerm A] getNet]
+      } else {
+        continue
+      }
+      if {$above ne "NULL" && [driver_of $above] ne ""} {
+        dict lappend groups $above $branch
+      }
+    }
+    dict for {above branches} $groups {
+      # Each driver has one output, so the counts agree only when every load of the net is such a driver.
+      set loads [loads_of $above]
+      if {[llength $loads] < 2 || [llength $branches] != [llength $loads]} continue
+      # Each branch keeps one step of its own, so that a later round can still take it back: a late branch
+      # with no buffer of its own raises every other branch's target (branch_moves).
+      set common [expr {[tcl::mathfunc::min {*}[lmap branch $branches { dict get $positive $branch }]] - 1}]
+      if {$common < 1} continue
+      foreach branch $branches {
+        set left [expr {[dict get $positive $branch] - $common}]
+        if {$left > 0} {
+          dict set positive $branch $left
+        } else {
+          dict unset positive $branch
+        }
+      }
+      set before [expr {[dict exists $positive $above] ? [dict get $positive $above] : 0}]
+      dict set positive $above [expr {$before + $common}]
+      set changed 1
+    }
+  }
+  dict for {branch steps} $positive {
+    lappend hoisted [list $branch $steps]
+  }
+  return $hoisted
+}
+
 proc balance_branches {} {
   set moves [branch_moves]
+  if {$::env(CTS_BALANCE_HOIST)} {
+    set moves [hoist_moves $moves]
+  }
   return [expr {[apply_moves $moves -1] + [apply_moves $moves 1]}]
 }
 

@@ -64,11 +64,14 @@ SCAN_BAND          = 10.8
 SCAN_ENABLE_FANOUT = 32
 
 # PLACE
-# On the frozen RTL the placer replaces the density by a uniform 0.67 (GPL-0302): the free area is
-# 66% filled (runs/r14_sixth_pass.rst).
+# With one site of padding a side the padded cells filled 66% of the free area of the frozen RTL, and the
+# placer replaced the density by a uniform 0.67 (GPL-0302, runs/r14_sixth_pass.rst). Without it (r17) the
+# placer keeps 0.62, and setup with ideal clocks went from -71.2 to -33.7 ps. r17's detailed route
+# converged no worse than r14's with the padding, and its violations gathered at a stack of clock delay
+# buffers, not at packed cells (runs/r17_seventh_pass.rst).
 PLACE_DENSITY     = 0.62
 PLACE_GLOBAL_OPTIONS = -timing_driven -routability_driven
-PLACE_PAD         = 1
+PLACE_PAD         = 0
 # Depth from each SRAM's pin edge of the region that holds its read-data registers and read clock gate
 # (flow/place.tcl), half the 14 um pair channel; 0 leaves them free
 PLACE_READ_REGION_UM = 7
@@ -93,6 +96,9 @@ CTS_DELAY_STEP        = 20
 CTS_BALANCE_CORNER    = SS
 CTS_BALANCE_TOLERANCE = 8
 CTS_BALANCE_ROUNDS    = 6
+# Delay common to every branch below a clock net goes once on that net (hoist_moves in
+# flow/clock_balance.tcl); 0 puts every branch's delay at its own driver
+CTS_BALANCE_HOIST     = 1
 # Rounds of parting the clock nets that join two parts of the macro row (flow/clock_leaves.tcl)
 CTS_ROW_ROUNDS        = 8
 CTS_SETUP_MARGIN      = 10
