@@ -183,6 +183,31 @@ clocks and says little. Overflow and DRC come with routing.
      - 100,001
      - 15,008
 
+   * - ``r17_seventh_pass``
+     - RTL ``b6fe0fb``, ``r17``'s global route (flow ``7b39e0a`` with
+       ``PLACE_PAD`` = 0)
+     - detailed route, stopped as not converging: 902 violations after
+       iteration 3 (``r09``: 201), 564 of 6,190 after iteration 1 in one
+       10 um tile of clock delay buffers
+     - -4.9 (SS, global route, repaired)
+     - -4.9
+     - +11.5 (FF, global route)
+     - 0
+     - 902 router violations, stopped
+     - 100,001
+     - 15,008
+
+   * - ``r17_seventh_pass`` (``r19``)
+     - as ``r17`` with ``PLACE_READ_REGION_UM`` = 0, a trial
+     - global route: the read-data registers' clocks late again
+     - -54.4 (SS, global route, repaired)
+     - -146.4
+     - +13.9 (FF, global route)
+     - 0
+     -
+     - 102,624
+     - 15,206
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r09`` (``signoff run ... --record`` through
 ``make signoff``).

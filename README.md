@@ -25,34 +25,23 @@ snoop as well. Bench, coverage and mutants pass on `b6fe0fb`.
 No layout of `b6fe0fb` is signed off yet. The fifth pass (`r09`,
 `runs/r09_fifth_pass.rst`) laid out `d10e95b` to GDS and read `SIGNOFF OPEN`
 with 25 checks passed, missing hold by 0.06 ps at SS on one port path and
-clock-pin slew (131.6 ps at TT against 60 ps on 36 SRAM read-data registers).
-On the same routes (`r10`, `runs/r10_patch_trial.rst`), the ECO's setup and
-hold margins, which had come to zero, closed hold at sign-off (+7.1 ps at
-FF); moving the slow clock leaves after routing cost hours of incremental
-routing and was stopped. The passes of `b6fe0fb` (`r11`, `r12`,
-`runs/r11_r12_passes.rst`) stopped at global route at -86 and -97 ps of
-setup: the tree stage had moved two SRAM read clock gates to the centre of
-read-data registers spread across the macros, and a delay-chain net to them
-crossed two macros. With those registers and gates now placed before their
-SRAM's pins, `r13` ended its global route at -31.6 ps of setup at SS (the
-worst on the input-port path from `evt_valid` into `u_rls.sel_a_pi`) and
--6.7 ps of hold at FF, with the port registers from -34.1 to +81.1 ps about
-the mean, so no detailed route was started. Its clock nets that joined two
-sides of a macro were taken round the macros, since M6, the only east-west
-layer over them, was nearly full there. The tree stage now parts such nets
-by region (`r14`, `runs/r14_sixth_pass.rst`): on `r13`'s placement its global
-route ended at -9.6 ps of setup at SS and +4.2 ps of hold at FF, with the
-port registers from -41.3 to +22.4 ps about the mean. Its detailed route,
-though, converged far more slowly than `r09`'s and was stopped at 239
-violations after ten iterations: the densest global-route tiles lie in the
-north band above `u_snap1`, where `u_rls` and `u_bank` logic is packed, and
-the placer has no room to spread it (the padded cells fill 66% of the free
-area, and it replaces the 0.62 density target by a uniform 0.67). Without
-the one-site padding (`r17`, a trial) the placer keeps 0.62, the dense tiles
-thin out, and global route ended at -4.9 ps of setup at SS, +11.5 ps of hold
-at FF and the port registers within -41.3 to +44.7 ps at SS and FF; it
-was not routed in detail yet. The table's layout figures come from `r09` and `r10`, on the
-`d10e95b` netlist; the function figures from `b6fe0fb`.
+clock-pin slew (131.6 ps at TT against 60 ps on 36 SRAM read-data
+registers); on the same routes (`r10`, `runs/r10_patch_trial.rst`) the
+ECO's corrected margins closed hold. The passes of `b6fe0fb` since then
+(`runs/r11_r12_passes.rst`, `runs/r14_sixth_pass.rst`,
+`runs/r17_seventh_pass.rst`) placed each SRAM's read-data registers before
+its pins and parted clock nets at the macro row; without the placement
+padding (`r17`, now the flow's setting) they reached global route at
+-4.9 ps of setup at SS, +11.5 ps of hold at FF and the port registers
+within -41.3 to +44.7 ps of the mean. Their detailed routes (`r14`, `r17`)
+did not converge: 986 and 902 violations after iteration 3, where `r09` had
+201. The router's violations after iteration 1 gather in the coefficient bank above
+`u_snap1` (564 of 6,190 in one 10 um tile), where the tree stage's balance
+had put a chain of eight or nine delay buffers at each of the bank's 24
+clock gates. The balance now puts delay that a whole subtree needs once
+above it; that tree stage has not yet been routed. The table's layout
+figures come from `r09` and `r10`, on the `d10e95b` netlist; the function
+figures from `b6fe0fb`.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
