@@ -140,7 +140,9 @@ after iteration 1 (a script over the router's report, not committed)::
          143  x   70.0-  80.0  y  110.0- 120.0
 
 One tile in 1,062 holds 9% of the violations, and the five densest, all in
-x = 70 to 90 um, y = 110 to 140 um above ``u_snap1``, hold a fifth. The
+x = 70 to 90 um, y = 110 to 140 um above ``u_snap1``, hold a fifth. After
+iteration 2 (4,241 violations) the same tile held 475 and the five densest
+1,116, a quarter: the rest of the die clears, those tiles do not. The
 tile x = 70 to 80, y = 120 to 130 um holds 414 instances on the global-route
 database: 90 scan flops of the coefficient bank (``u_bank.g_coef[k]``
 x and y values), 10 clock gates, 20 ``BUFx12`` tree buffers and 79 ``BUFx4``
