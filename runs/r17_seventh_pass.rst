@@ -221,3 +221,35 @@ rest on the leaf nets above them. Setup after the stage's repair is worse:
 the worst endpoint is the input-port path from ``evt_valid`` into
 ``u_rls.sel_a_gain``, whose register stands early in the port window
 (-44.2 ps against -36.4 ps). The global route of ``r20`` follows.
+
+Global route of ``r20``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the end of global route
+     - ``r17``
+     - ``r20`` (hoisted)
+   * - setup at SS (worst, total); hold at FF
+     - -4.9 ps, -4.9 ps; +11.5 ps
+     - -23.0 ps, -140.4 ps; +15.0 ps
+   * - worst branch at SS; macro clock pins about the mean
+     - 61.6 ps; +3.3 to +33.7 ps
+     - 49.0 ps; -22.7 to +17.2 ps
+   * - port registers about the mean, SS; FF
+     - -41.3 to +39.1 ps; -30.0 to +44.7 ps
+     - -65.4 ps (``u_rls.narrow_count[1]``) to +43.1 ps; -37.3 to
+       +40.0 ps
+   * - global-route tiles (M2 to M4 guide cells per 5 um): densest;
+       99th percentile; over 2,500
+     - 2,946; 2,450; 11
+     - 2,797; 2,536; 15
+   * - cells
+     - 100,001
+     - 99,372
+
+The guide counts do not see the stack of delay buffers, which was a
+crowd of pins and vias on a few nets rather than of wires. ``r20`` is
+further from timing than ``r17`` (setup, and one port register 15 ps
+outside sign-off's 50 ps), so its detailed route was started to learn
+whether the router now converges, not as a sign-off candidate.

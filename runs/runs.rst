@@ -208,6 +208,18 @@ clocks and says little. Overflow and DRC come with routing.
      - 102,624
      - 15,206
 
+   * - ``r17_seventh_pass`` (``r20``)
+     - RTL ``b6fe0fb``, ``r17``'s placement, the tree stage and global
+       route of ``a853116`` (delay hoisted in the balance)
+     - global route; detailed route started
+     - -23.0 (SS, global route, repaired)
+     - -140.4
+     - +15.0 (FF, global route)
+     - 0
+     -
+     - 99,372
+     - 14,949
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r09`` (``signoff run ... --record`` through
 ``make signoff``).

@@ -39,7 +39,9 @@ did not converge: 986 and 902 violations after iteration 3, where `r09` had
 `u_snap1` (564 of 6,190 in one 10 um tile), where the tree stage's balance
 had put a chain of eight or nine delay buffers at each of the bank's 24
 clock gates. The balance now puts delay that a whole subtree needs once
-above it; that tree stage has not yet been routed. The table's layout
+above it (`r20`): the bank's tile keeps 9 delay buffers where it had 79,
+but global route ends at -23.0 ps of setup at SS with one port register
+65.4 ps early, and its detailed route has not been completed. The table's layout
 figures come from `r09` and `r10`, on the `d10e95b` netlist; the function
 figures from `b6fe0fb`.
 
