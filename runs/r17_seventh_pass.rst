@@ -19,7 +19,10 @@ differed in one cell's orientation (the detailed placer's mirroring step,
 ``DPL-0020``: 34,113 instances mirrored in ``r17``, 34,114 here; wire length
 594,756.3 against 594,756.4 um), and the end of global route read the same
 figures: -4.9 ps of setup at SS, +11.5 ps of hold at FF, 100,001 cells. The
-flow repeats at eight threads up to that one flip.
+flow repeats at eight threads up to that one flip. CI on ``aa8c76c``, with
+``PLACE_PAD`` = 0 committed, placed the design byte for byte as ``r17`` did,
+so ``r20`` below, built on ``r17``'s placement, is a build of the committed
+flow.
 
 First detailed route
 --------------------
