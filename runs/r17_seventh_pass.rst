@@ -256,3 +256,13 @@ crowd of pins and vias on a few nets rather than of wires. ``r20`` is
 further from timing than ``r17`` (setup, and one port register 15 ps
 outside sign-off's 50 ps), so its detailed route was started to learn
 whether the router now converges, not as a sign-off candidate.
+
+Detailed route of ``r20`` (eight threads), as far as the session reached::
+
+    iteration           0
+    r09 violations   32,332   (27 min, 3 h 30 min of processor time)
+    r17 violations   35,824   (40 min, 5 h 11 min)
+    r20 violations   34,946   (29 min, 3 h 43 min)
+
+The router's first iteration took about as long as ``r09``'s, where
+``r17``'s long tail of slow windows had added a third.
