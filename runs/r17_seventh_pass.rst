@@ -259,10 +259,23 @@ whether the router now converges, not as a sign-off candidate.
 
 Detailed route of ``r20`` (eight threads), as far as the session reached::
 
-    iteration           0
-    r09 violations   32,332   (27 min, 3 h 30 min of processor time)
-    r17 violations   35,824   (40 min, 5 h 11 min)
-    r20 violations   34,946   (29 min, 3 h 43 min)
+    iteration           0                                     1
+    r09 violations   32,332   (27 min, 3 h 30 min of processor time)   4,441  (40 min)
+    r17 violations   35,824   (40 min, 5 h 11 min)                     6,190  (62 min)
+    r20 violations   34,946   (29 min, 3 h 43 min)                     4,958  (46 min)
 
 The router's first iteration took about as long as ``r09``'s, where
-``r17``'s long tail of slow windows had added a third.
+``r17``'s long tail of slow windows had added a third. After iteration 1
+the tile that held 564 of ``r17``'s violations holds 177, and the five
+densest tiles 693 (14%, against 20%)::
+
+    densest 10 um tiles:
+         177  x   70.0-  80.0  y  120.0- 130.0
+         172  x   90.0- 100.0  y  120.0- 130.0
+         141  x   80.0-  90.0  y  120.0- 130.0
+         110  x   80.0-  90.0  y   80.0-  90.0
+          93  x  120.0- 130.0  y   90.0- 100.0
+
+The bank's area is still the densest on the die, but at a third of what it
+was. The route was still running when the session ended; whether it
+converges is not known.

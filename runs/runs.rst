@@ -211,7 +211,8 @@ clocks and says little. Overflow and DRC come with routing.
    * - ``r17_seventh_pass`` (``r20``)
      - RTL ``b6fe0fb``, ``r17``'s placement, the tree stage and global
        route of ``a853116`` (delay hoisted in the balance)
-     - global route; detailed route started
+     - detailed route, not completed: 4,958 violations after iteration 1
+       (``r17``: 6,190), 177 in the bank's tile (564)
      - -23.0 (SS, global route, repaired)
      - -140.4
      - +15.0 (FF, global route)

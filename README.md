@@ -41,7 +41,9 @@ had put a chain of eight or nine delay buffers at each of the bank's 24
 clock gates. The balance now puts delay that a whole subtree needs once
 above it (`r20`): the bank's tile keeps 9 delay buffers where it had 79,
 but global route ends at -23.0 ps of setup at SS with one port register
-65.4 ps early, and its detailed route has not been completed. The table's layout
+65.4 ps early. Its detailed route had 4,958 violations after iteration 1
+(`r17`: 6,190; `r09`: 4,441), 177 in the tile that had held 564, and was
+not completed. The table's layout
 figures come from `r09` and `r10`, on the `d10e95b` netlist; the function
 figures from `b6fe0fb`.
 
