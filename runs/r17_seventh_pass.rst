@@ -123,9 +123,11 @@ Where the violations stay
 
 The same global route was routed again with the violations written after
 every iteration and the router stopped after its fifth iteration
-(``-droute_end_iter 5``, a scratch setting), so that it ends inside the
-session with a database. It repeats the first route's counts (35,824 after
-iteration 0, 6,190 after iteration 1). Binned by 10 um tile, the report
+(``-droute_end_iter 5``, a scratch setting), so that it would end inside
+the session with a database. It repeats the first route's counts (35,824
+after iteration 0, 6,190 after iteration 1, 4,241 after iteration 2), and
+was stopped in iteration 3, without a database, to free the machine for the
+route of ``r20`` below. Binned by 10 um tile, the report
 after iteration 1 (a script over the router's report, not committed)::
 
     6190 violations
