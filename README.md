@@ -34,7 +34,7 @@ its pins and parted clock nets at the macro row; without the placement
 padding (`r17`, now the flow's setting) they reached global route at
 -4.9 ps of setup at SS, +11.5 ps of hold at FF and the port registers
 within -41.3 to +44.7 ps of the mean. Their detailed routes (`r14`, `r17`)
-did not converge: 986 and 902 violations after iteration 3, where `r09` had
+were stopped as not converging: 986 and 902 violations after iteration 3, where `r09` had
 201. The router's violations after iteration 1 gather in the coefficient bank above
 `u_snap1` (564 of 6,190 in one 10 um tile), where the tree stage's balance
 had put a chain of eight or nine delay buffers at each of the bank's 24
