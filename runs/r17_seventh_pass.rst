@@ -279,5 +279,6 @@ densest tiles 693 (14%, against 20%)::
           93  x  120.0- 130.0  y   90.0- 100.0
 
 The bank's area is still the densest on the die, but at a third of what it
-was. The route was still running when the session ended; whether it
-converges is not known.
+was. At 80% of iteration 2 the router's own progress line read 3,309
+violations (``r17``: 4,293 at the same point). The route was still running
+when the session ended; whether it converges is not known.
