@@ -187,6 +187,16 @@ own (``ICGx4``).
   as a buffer in series does. In the trials before ``r09``
   (``runs/r09_fifth_pass.rst``) this took the pins over 50 ps at SS from 198
   to 14 (three rounds, 115 nets).
+- Register levels (``level_registers``). A register that hangs on a clock
+  net beside the tree's buffers or gates sits a stage above its neighbours.
+  In ``r20`` ``u_rls.narrow_count[1]`` shared a net of the RLS P buffers'
+  tree with three leaf buffers and reached global route 65.4 ps before the
+  mean, 15 ps outside the port registers' window, and the balance, which
+  moves whole branches, cannot reach one register. Such registers get a
+  buffer of their own on that net, of the master of a buffer beside them
+  (``clklevel``), which counts as part of the branch above it: as a branch
+  of its own, the balance took it out again in the first trial (``r21``,
+  ``runs/r21_level_trial.rst``).
 - Branch balance. Up to six rounds move whole gated branches by ``BUFx4``
   steps of about 20 ps towards a target at the slow corner. The target is the
   mean latency, raised to the latest branch that has no buffer of its own,
@@ -203,7 +213,14 @@ own (``ICGx4``).
   drawn a chain of eight or nine buffers at its output, and the 79 of them
   legalized into one 10 um tile above ``u_snap1`` held 564 of the router's
   6,190 violations after iteration 1 (``runs/r17_seventh_pass.rst``).
-- Setup and hold are then repaired with margins of 10 and 15 ps.
+- Setup and hold are then repaired with margins of 10 and 15 ps. The tree's
+  buffers are held (dont_touch) and any clock gate that a repair swaps or
+  resizes is put back, here and in the global-route repairs: in ``r20`` the
+  setup repair swapped the root buffer, a first-level buffer and the buffer
+  and gate above the RLS engine to SLVT, the worst branch drifted from 35.5
+  to 53.6 ps off the mean, and setup after the stage came to -27.1 ps. With
+  the tree held (``r21``), the branch stayed at 34.8 ps and setup came to
+  -8.5 ps.
 
 Global route
 ------------

@@ -31,6 +31,12 @@ proc branch_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [driver_of $net]
+    # A register's own level buffer (level_registers) belongs to the branch above it: as a branch of its
+    # own, the balance took it out again (r21).
+    if {$driver ne "" && [string match clklevel* [$driver getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
     if {[llength [loads_of $net]] == 1 || $driver eq "" || [is_gate $driver]} {
       return $net
     }
@@ -248,6 +254,89 @@ proc hoist_moves {moves} {
     lappend hoisted [list $branch $steps]
   }
   return $hoisted
+}
+
+# The clock tree's buffers, held with dont_touch so that timing repair leaves them alone. In r20 the tree
+# stage's setup repair swapped the root buffer, a first-level buffer and the buffer and gate above the RLS
+# engine's registers to SLVT: the balanced branches drifted from 35.5 to 53.6 ps off the mean, and the
+# RLS engine's control registers reached global route 36 ps early (runs/r21_level_trial.rst). Returns the
+# number held.
+proc hold_clock_buffers {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_buffer $inst] || [$inst findITerm Y] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/Y"]
+    if {$pin ne "NULL" && [sta::is_clock $pin]} {
+      $inst setDoNotTouch 1
+      incr held
+    }
+  }
+  return $held
+}
+
+# The clock gates' masters, as {name master}. The gates stay free during repair, since their enable and
+# test inputs are data nets that it may need to buffer, and restore_gate_masters takes back any swap or
+# resize that it made to them.
+proc gate_masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_gate $inst]} {
+      dict set found [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $found
+}
+
+# Puts back every gate whose master differs from a list of gate_masters. Returns the number restored.
+proc restore_gate_masters {masters} {
+  set restored 0
+  dict for {name master} $masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      replace_cell [sta::find_instance $name] $master
+      incr restored
+    }
+  }
+  return $restored
+}
+
+# A register that hangs on a clock net beside buffers or gates sits a stage or more above its neighbours
+# and is clocked early, and the branch balance, which moves whole branches, cannot reach it: in r20
+# u_rls.narrow_count[1] shared a net of the RLS P buffers' tree with three leaf buffers and reached global
+# route 65.4 ps before the mean, 15 ps outside the port registers' window (runs/r21_level_trial.rst). Such
+# registers get a buffer of their own on that net, of the master of a buffer beside them, at their centre,
+# so that every register below the net sits the same number of stages down. Returns the number of
+# buffers added.
+proc level_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [is_buffer $inst] || [is_gate $inst] || [[$inst getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend found [$net getName] $iterm
+  }
+  set added 0
+  dict for {name iterms} $found {
+    set net [$block findNet $name]
+    set beside [lmap load [loads_of $net] {
+      set inst [$load getInst]
+      expr {[is_buffer $inst] || [is_gate $inst] ? $inst : [continue]}
+    }]
+    if {![llength $beside]} continue
+    set buffers [lmap inst $beside { expr {[is_buffer $inst] ? $inst : [continue]} }]
+    set master [expr {[llength $buffers] ? [[[lindex $buffers 0] getMaster] getName] :
+                      "$::env(CTS_DELAY_BUFFER)_ASAP7_75t_$::env(VT_BASE)"}]
+    set x [expr {round([mean [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]])}]
+    set y [expr {round([mean [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]])}]
+    set pins [lmap iterm $iterms { sta::find_pin "[[$iterm getInst] getName]/CLK" }]
+    insert_buffer -buffer_cell $master -net [sta::find_net $name] -load_pins $pins \
+      -location [list [um $x] [um $y]] -buffer_name clklevel
+    puts "  $name: [llength $pins] registers beside [llength $beside] buffers or gates, own $master"
+    incr added
+  }
+  return $added
 }
 
 proc balance_branches {} {

@@ -70,6 +70,15 @@ global_connect
 estimate_parasitics -placement
 elapsed {slow leaves}
 
+# REGISTER LEVELS
+# Registers on a net beside the tree's buffers get a buffer of their own (level_registers in
+# flow/clock_balance.tcl), ahead of the balance, which moves whole branches.
+set levelled [level_registers]
+puts $report "registers levelled: $levelled buffers"
+global_connect
+estimate_parasitics -placement
+elapsed {register levels}
+
 # BRANCH BALANCE
 report_clock_balance $report $::env(CTS_CORNERS)
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
@@ -96,13 +105,19 @@ tee -file $reports/cts_clocks.txt -append {report_clock_latency}
 report_figures $report "before repair"
 
 # TIMING REPAIR
+# The repairs leave the balanced tree as it is: its buffers are held, and any gate that the setup
+# repair swaps or resizes is put back before hold is repaired (flow/clock_balance.tcl).
+puts $report "clock tree buffers held: [hold_clock_buffers]"
+set gates [gate_masters]
 set before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_TNS_PERCENT) -verbose
 set after_setup [llength [$block getInsts]]
+puts $report "clock gates put back after setup repair: [restore_gate_masters $gates]"
 elapsed {setup repair}
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -verbose
 set after_hold [llength [$block getInsts]]
 puts $report "setup repair added [expr {$after_setup - $before}] cells, hold repair [expr {$after_hold - $after_setup}]"
+puts $report "clock gates put back after hold repair: [restore_gate_masters $gates]"
 elapsed {hold repair}
 
 # LEGALIZATION

@@ -108,17 +108,9 @@ elapsed {clock-pin slew}
 
 # The repairs below leave the clock tree's buffers alone: in r08 they swapped two of the three root buffers
 # to SLVT, and the two halves of the tree drifted 21 ps apart. The gates stay free, since their enable
-# and test inputs are data nets that the repairs may need to buffer.
-set tree_cells 0
-foreach inst [$block getInsts] {
-  if {![is_buffer $inst] || [$inst findITerm Y] eq "NULL"} continue
-  set pin [sta::find_pin "[$inst getName]/Y"]
-  if {$pin ne "NULL" && [sta::is_clock $pin]} {
-    $inst setDoNotTouch 1
-    incr tree_cells
-  }
-}
-puts $report "clock tree cells held: $tree_cells"
+# and test inputs are data nets that the repairs may need to buffer, and any swap or resize of a gate is
+# put back after each repair (flow/clock_balance.tcl).
+puts $report "clock tree cells held: [hold_clock_buffers]"
 
 # The split and the supply connections of its copies change nets behind the estimator, which then refuses
 # the repairs (EST-0104). A global-route estimate leaves its list of changed nets as it is, and a
@@ -129,14 +121,18 @@ estimate_parasitics -global_routing
 # REPAIR ON GLOBAL ROUTES
 # The resizer follows its own edits in the global routes; the cells that legalization moves are routed
 # again incrementally.
+set gates [gate_masters]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+puts $report "clock gates put back after design repair: [restore_gate_masters $gates]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 estimate_parasitics -global_routing
 elapsed {design repair}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 -verbose
+puts $report "clock gates put back after setup repair: [restore_gate_masters $gates]"
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+puts $report "clock gates put back after hold repair: [restore_gate_masters $gates]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
