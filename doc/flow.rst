@@ -262,10 +262,25 @@ Global route
   instead. Four of ``r08``'s 40 such buffers stood in front of clock gates
   and delayed 862 registers by 32 to 38 ps, and the worst branch went from
   61 to 91 ps off the mean.
-- The repairs leave the clock tree alone (``setDoNotTouch`` on every buffer
-  and gate that drives a clock net). In ``r08`` they swapped two of the
-  three root buffers to SLVT, and the two halves of the tree drifted 21 ps
-  apart at global route and 27 ps after routing.
+- Port capture skew (``skew_port_captures``). A register that an input's
+  path reaches with less than 25 ps of setup slack at SS is clocked later by
+  whole ``BUFx4`` steps at its clock pin (``clkskew``, counted in the
+  branch above it), as far as the paths that it launches keep 25 ps and its
+  offset from the mean stays under 20 ps at each corner, counting 20 ps a
+  buffer. That count is short: on ``r22``'s global routes, with a limit of
+  30 ps, ``u_rls.pi_reading`` took two buffers from at least 10 ps before
+  the mean to 47.6 ps after it (sign-off's limit is 50 ps). An input's budget
+  counts from the mean arrival, and in ``r21`` the RLS engine's control
+  registers, at the early end of a branch of 228 registers, were clocked
+  35 ps before it: the ``evt_valid`` paths into them, SLVT from the port
+  on, missed setup by 24.8 ps at global route (``runs/r21_level_trial.rst``).
+  The hold repair below takes up the paths into the delayed registers.
+- The repairs leave the clock tree alone: every buffer that drives a clock
+  net is held (``setDoNotTouch``), and any swap or resize of a clock gate is
+  put back after each repair, since the gates' enable and test inputs are
+  data nets that the repairs may need to buffer. In ``r08`` the repairs
+  swapped two of the three root buffers to SLVT, and the two halves of the
+  tree drifted 21 ps apart at global route and 27 ps after routing.
 - ``repair_design`` (slew and capacitance margins of 30% and 10%) and
   ``repair_timing`` (setup margin 10 ps, hold 15 ps) then work on
   global-route parasitics. In ``r07``, at a 10% slew margin, extracted slews
@@ -329,7 +344,11 @@ ECO
 parasitics.
 
 - Swaps between flavours keep each cell's outline and pins, so the routed
-  wires stand. Setup swaps cells on each failing path to the next faster
+  wires stand. First, a register that an input's path reaches with less
+  than the setup margin is clocked later where its leaf buffer takes the
+  next slower flavour (``skew_ports_by_flavour``, LVT to RVT): the swap
+  stays where the endpoint gains and no data pin of a register on that leaf
+  falls below its margin (hold on inputs, setup on outputs). Setup then swaps cells on each failing path to the next faster
   flavour, from the endpoint back, where hold at the cell stays over its
   margin. Nets whose slew passes 288 ps (sign-off's 320 ps less a 10%
   margin) get their driver swapped to the next faster flavour, which drives

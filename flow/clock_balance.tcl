@@ -31,9 +31,9 @@ proc branch_of {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [driver_of $net]
-    # A register's own level buffer (level_registers) belongs to the branch above it: as a branch of its
-    # own, the balance took it out again (r21).
-    if {$driver ne "" && [string match clklevel* [$driver getName]]} {
+    # A register's own level buffer (level_registers) or skew buffer (skew_port_captures) belongs to the
+    # branch above it: as a branch of its own, the balance took the level buffer out again (r21).
+    if {$driver ne "" && ([string match clklevel* [$driver getName]] || [string match clkskew* [$driver getName]])} {
       set net [[$driver findITerm A] getNet]
       continue
     }
@@ -258,9 +258,8 @@ proc hoist_moves {moves} {
 
 # The clock tree's buffers, held with dont_touch so that timing repair leaves them alone. In r20 the tree
 # stage's setup repair swapped the root buffer, a first-level buffer and the buffer and gate above the RLS
-# engine's registers to SLVT: the balanced branches drifted from 35.5 to 53.6 ps off the mean, and the
-# RLS engine's control registers reached global route 36 ps early (runs/r21_level_trial.rst). Returns the
-# number held.
+# engine's registers to SLVT, and the balanced branches drifted from 35.5 to 53.6 ps off the mean
+# (runs/r21_level_trial.rst). Returns the number held.
 proc hold_clock_buffers {} {
   set held 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -435,6 +434,79 @@ proc split_clock_nets {limit} {
     incr copies
   }
   return $copies
+}
+
+# Registers that an input port's path reaches with less setup slack than the margin are clocked later by
+# whole delay buffers at their clock pins, as far as the slack of the paths that they launch and the port
+# registers' window allow. An input's budget counts from the mean arrival, and in r21 the RLS engine's
+# control registers, at the early end of a branch of 228 registers that spread 26 ps, were clocked 35 ps
+# before the mean: the evt_valid paths into them missed setup by 24.8 ps at global route
+# (runs/r21_level_trial.rst). The offset after the delay stays under the limit at every loaded corner,
+# where the step scales with the mean latency. Registers on one net with the same number of steps share
+# the buffers. Returns the number of buffers added.
+proc skew_port_captures {margin limit} {
+  set inputs [lmap port [all_inputs] {
+    expr {[get_full_name $port] in [concat scan_en $::env(PLACE_CLOCK_PORTS)] ? [continue] : $port}
+  }]
+  set corners $::env(CTS_CORNERS)
+  set balance $::env(CTS_BALANCE_CORNER)
+  set means {}
+  foreach clock [all_clocks] {
+    foreach corner $corners {
+      dict set means [get_name $clock] $corner [mean_clock_arrival [get_name $clock] $corner]
+    }
+  }
+  # The endpoints are read first, since the slack queries below free the timer's path objects.
+  set ends {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+    set cell [[$path_end pin] instance]
+    if {$cell eq "NULL"} continue
+    lappend ends [list [sta::sta_to_db_inst $cell] [sta::time_sta_ui [$path_end slack]]]
+  }
+  set groups {}
+  foreach end $ends {
+    lassign $end inst slack
+    if {$inst eq "NULL" || $slack >= $margin || [is_buffer $inst] || [is_gate $inst] || [[$inst getMaster] isBlock]} continue
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set clock_pin [sta::find_pin "[$inst getName]/CLK"]
+    set launched 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set pin_slack [get_property $pin slack_max]
+        if {[string is double -strict $pin_slack]} {
+          set launched [expr {min($launched, $pin_slack)}]
+        }
+      }
+    }
+    set steps [expr {int(ceil(($margin - $slack) / $::env(CTS_DELAY_STEP)))}]
+    set steps [expr {min($steps, int(floor(($launched - $margin) / $::env(CTS_DELAY_STEP))))}]
+    dict for {clock times} [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] {
+      foreach corner $corners {
+        set offset [expr {[sta::time_sta_ui [dict get $times $corner]] - [dict get $means $clock $corner]}]
+        set step [expr {$::env(CTS_DELAY_STEP) * [dict get $means $clock $corner] / [dict get $means $clock $balance]}]
+        set steps [expr {min($steps, int(floor(($limit - $offset) / $step)))}]
+      }
+    }
+    puts [format "  %s: setup %.1f ps from an input, %.1f ps launched, %d steps" [$inst getName] $slack $launched $steps]
+    if {$steps < 1} continue
+    dict lappend groups [list [[[$inst findITerm CLK] getNet] getName] $steps] $inst
+  }
+  set added 0
+  dict for {key insts} $groups {
+    lassign $key name steps
+    set x [expr {round([mean [lmap inst $insts { lindex [$inst getLocation] 0 }]])}]
+    set y [expr {round([mean [lmap inst $insts { lindex [$inst getLocation] 1 }]])}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set net [[[lindex $insts 0] findITerm CLK] getNet]
+      set pins [lmap inst $insts { sta::find_pin "[$inst getName]/CLK" }]
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER)_ASAP7_75t_$::env(VT_BASE) -net [sta::find_net [$net getName]] \
+        -load_pins $pins -location [list [um $x] [um $y]] -buffer_name clkskew
+      incr added
+    }
+  }
+  return $added
 }
 
 # Registers that a port launches or captures, as clock pins. The scan enable reaches every flop and is

@@ -253,6 +253,76 @@ proc repair_slew_by_flavour {limit hold_margin rounds} {
   return $swapped
 }
 
+# A register that an input's path reaches with less setup slack than the margin is clocked later where the
+# leaf buffer that clocks it takes the next slower flavour, which keeps its outline and wires. An input's
+# budget counts from the mean arrival, and in r21 the RLS engine's control registers stood about 35 ps
+# before it at global route, at the early end of their branch, with the data paths from evt_valid SLVT
+# from the port on (runs/r21_level_trial.rst). A swap stays where the endpoint's slack rises and no pin
+# of a register on that leaf falls below its margin (hold on inputs, setup on outputs) or, where it was
+# below already, any further. Returns the number of leaf buffers swapped.
+proc skew_ports_by_flavour {setup_margin hold_margin} {
+  set inputs [lmap port [all_inputs] {
+    expr {[get_full_name $port] in [concat scan_en $::env(PLACE_CLOCK_PORTS)] ? [continue] : $port}
+  }]
+  set ends {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    if {[[$path_end pin] instance] eq "NULL" || [sta::time_sta_ui [$path_end slack]] >= $setup_margin} continue
+    lappend ends [get_full_name [$path_end pin]]
+  }
+  set swapped 0
+  set tried {}
+  foreach end $ends {
+    set pin [sta::find_pin $end]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    set leaf [driver_of $net]
+    if {$leaf eq "" || ![is_buffer $leaf] || [dict exists $tried [$leaf getName]]} continue
+    dict set tried [$leaf getName] 1
+    set master [slower_master $leaf]
+    if {$master eq ""} continue
+    # The registers' data pins: hold on inputs, setup on outputs, before the swap.
+    set pins {}
+    foreach load [loads_of $net] {
+      set reg [$load getInst]
+      foreach iterm [$reg getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        set data [sta::find_pin "[$reg getName]/[[$iterm getMTerm] getName]"]
+        if {$data eq "NULL" || [sta::is_clock $data]} continue
+        set side [expr {[$iterm isOutputSignal] ? "slack_max" : "slack_min"}]
+        set value [get_property $data $side]
+        if {[string is double -strict $value]} {
+          lappend pins [list [get_full_name $data] $side $value]
+        }
+      }
+    }
+    set before [get_property $pin slack_max]
+    set old [[$leaf getMaster] getName]
+    set touch [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
+    replace_cell [sta::find_instance [$leaf getName]] $master
+    set keep [expr {[get_property $pin slack_max] > $before}]
+    foreach item $pins {
+      lassign $item name side value
+      set limit [expr {$side eq "slack_max" ? $setup_margin : $hold_margin}]
+      set now [get_property [sta::find_pin $name] $side]
+      if {[string is double -strict $now] && $now < $limit && $now < $value} {
+        set keep 0
+        break
+      }
+    }
+    if {$keep} {
+      puts [format "  %s to %s: %s from %.1f to %.1f ps" [$leaf getName] $master $end $before [get_property $pin slack_max]]
+      incr swapped
+    } else {
+      replace_cell [sta::find_instance [$leaf getName]] $old
+    }
+    $leaf setDoNotTouch $touch
+  }
+  return $swapped
+}
+
 # Outlines of every cell before the swaps: a swap that changed one would need new wires.
 proc outlines {} {
   set found {}
@@ -265,6 +335,8 @@ proc outlines {} {
 
 set outlines [outlines]
 global_route -start_incremental
+set skewed [skew_ports_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+puts $report "port capture skew: $skewed leaf clock buffers to a slower flavour"
 set sped [repair_setup_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_ROUNDS)]
 puts $report "setup: $sped cells to a faster flavour"
 set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]

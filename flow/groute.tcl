@@ -106,6 +106,21 @@ puts $report "clock-pin slew: $split nets split"
 report_clock_balance $report $::env(CTS_CORNERS)
 elapsed {clock-pin slew}
 
+# PORT CAPTURE SKEW
+# Registers that an input's path reaches with less than ROUTE_PORT_SKEW_MARGIN of setup slack are clocked
+# later by delay buffers, within ROUTE_PORT_SKEW_LIMIT of the mean (skew_port_captures in
+# flow/clock_balance.tcl), and the hold repair below takes up the paths into them.
+set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+global_route -start_incremental
+set skewed [skew_port_captures $::env(ROUTE_PORT_SKEW_MARGIN) $::env(ROUTE_PORT_SKEW_LIMIT)]
+global_connect
+legalize_new $names
+global_route -end_incremental -congestion_report_file $reports/congestion_skew.rpt
+estimate_parasitics -global_routing
+puts $report "port capture skew: $skewed delay buffers"
+report_clock_balance $report $::env(CTS_CORNERS)
+elapsed {port capture skew}
+
 # The repairs below leave the clock tree's buffers alone: in r08 they swapped two of the three root buffers
 # to SLVT, and the two halves of the tree drifted 21 ps apart. The gates stay free, since their enable
 # and test inputs are data nets that the repairs may need to buffer, and any swap or resize of a gate is

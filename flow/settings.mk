@@ -121,6 +121,14 @@ ROUTE_SLEW_MARGIN      = 30
 ROUTE_CAP_MARGIN       = 10
 ROUTE_SETUP_MARGIN     = 10
 ROUTE_HOLD_MARGIN      = 15
+# Registers that an input's path reaches with less setup slack than the margin (ps) are clocked later, to
+# at most the limit (ps) after the mean (flow/groute.tcl, port capture skew). The margin covers the
+# 13 ps that r09's worst path lost from global route to the routed database (runs/r09_fifth_pass.rst).
+# The limit counts CTS_DELAY_STEP a buffer, which is short: on r22's global routes, with a limit of 30,
+# u_rls.pi_reading took two buffers from at least 10 ps before the mean to 47.6 ps after it, against
+# sign-off's 50.
+ROUTE_PORT_SKEW_MARGIN = 25
+ROUTE_PORT_SKEW_LIMIT  = 20
 
 # PATCH
 # Leaf buffers are brought to their loads at global route (flow/groute.tcl) and, for leaf nets with a

@@ -108,4 +108,46 @@ it cannot take that leaf later alone. In ``r09`` the worst setup path lost
 Detailed route of ``r21``
 -------------------------
 
-Started at 02:18 at eight threads from ``r21``'s ``7_global.odb``.
+Started at 02:18 at eight threads from ``r21``'s ``7_global.odb``, and
+routed clean. The router's violations after each iteration::
+
+    iteration          0       1      2     3     4     5     6     7     8     9
+    r09 violations  32,332  4,441  2,927   201    27    17    11    11     0
+    r17 violations  35,824  6,190  4,241   902
+    r20 violations  34,946  4,958
+    r21 violations  33,662  4,719  3,432   165    19     1     1     0
+
+Binned by 10 um tile, the densest tile after iteration 1 held 142
+violations (``r20``: 177, ``r17``: 564) and the five densest 12% of them
+(``r17``: 20%); after iteration 2 the densest held 110. The route took
+2 h 22 min with extraction (the router 2 h 17 min at a peak of 36 GB),
+beside the trials below at four threads.
+
+On the routed database (extracted, flow constraints)::
+
+    detailed route, extracted
+    SS: worst setup -9.8 ps worst hold -1.7 ps
+    FF: worst setup 178.9 ps worst hold -1.3 ps
+    core_clk SS: 16463 registers in 180 branches, latency 586.6 to 687.1 ps, mean 638.2 ps, worst branch 45.0 ps off
+    port registers SS: 560, from -32.0 ps (u_rls.w_read_count[0]$_SDFFE_PP0P_/CLK) to 38.1 ps (u_cache.u_recall.select_hi[2]$_SDFFCE_PN0P_/CLK) off the mean
+    port registers FF: 560, from -22.0 ps (u_rls.w_read_count[0]$_SDFFE_PP0P_/CLK) to 42.4 ps (u_cache.u_divider.quotient[11]$_DFFE_PP_/CLK) off the mean
+
+The clock leaf patch stage found no register clock pin over 50 ps at TT
+(``r09``: 37 over, up to 131.6 ps), so it changed nothing. The ECO stage
+read both corners' parasitics::
+
+    routed, extracted (flow constraints, scan_en free, parasitics from 7_patch.spef)
+    SS: worst setup -22.6 ps, total -215.0 ps over 27 failing endpoints; worst hold 6.3 ps, total 0.0 ps over 0 failing endpoints
+    setup: 0 cells to a faster flavour
+    slew: 13 drivers to a faster flavour
+    hold: 17 cells to a slower flavour
+    after flavour swaps (flow constraints, scan_en free, parasitics from 7_patch.spef)
+    SS: worst setup -22.6 ps, total -214.8 ps over 27 failing endpoints; worst hold 16.8 ps, total 0.0 ps over 0 failing endpoints
+    FF: worst setup 172.6 ps, total 0.0 ps over 0 failing endpoints; worst hold 10.0 ps, total 0.0 ps over 0 failing endpoints
+
+No setup swap was possible: the failing paths are SLVT already. The
+``make ir-sources-check`` step of the chain failed, because the scratch
+build's ``reports/`` had no ``ir_sources.toml`` (the build was copied in
+from ``r20``'s, whose grid stage had run in another clone). The grid stage
+run again on ``r21``'s floorplan wrote a ``3_pdn.odb`` byte for byte equal
+to ``r21``'s and feed points equal to ``signoff/fjord_pimc.sources.toml``.
