@@ -137,7 +137,8 @@ estimate_parasitics -global_routing
 # The resizer follows its own edits in the global routes; the cells that legalization moves are routed
 # again incrementally.
 set gates [gate_masters]
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
+  -max_wire_length $::env(ROUTE_MAX_WIRE_UM)
 puts $report "clock gates put back after design repair: [restore_gate_masters $gates]"
 global_route -start_incremental
 detailed_placement

@@ -119,6 +119,10 @@ ROUTE_LEAF_MOVES       = 0
 # by BUFx2, INVx1 and SDFHx1 (ties aside), which global-route repair at a 10% margin had passed.
 ROUTE_SLEW_MARGIN      = 30
 ROUTE_CAP_MARGIN       = 10
+# Longest signal wire (um) that the global-route repair leaves unbuffered. In r21 a BUFx3 in the macro row
+# drove one scan input beside it and two OA222 inputs 110 um west; global route passed it, and sign-off
+# read 413 ps of slew at SS on the far pins (runs/r21_level_trial.rst).
+ROUTE_MAX_WIRE_UM      = 80
 ROUTE_SETUP_MARGIN     = 10
 ROUTE_HOLD_MARGIN      = 15
 # Registers that an input's path reaches with less setup slack than the margin (ps) are clocked later, to

@@ -151,3 +151,97 @@ build's ``reports/`` had no ``ir_sources.toml`` (the build was copied in
 from ``r20``'s, whose grid stage had run in another clone). The grid stage
 run again on ``r21``'s floorplan wrote a ``3_pdn.odb`` byte for byte equal
 to ``r21``'s and feed points equal to ``signoff/fjord_pimc.sources.toml``.
+
+Sign-off of ``r21``
+-------------------
+
+After the ECO, the finish stage and ``signoff run signoff/fjord_pimc.toml -j 8
+--record`` in the scratch clone (console in ``r21/signoff_console.txt``,
+figures in ``signoff.csv``)::
+
+    SIGNOFF FAIL fjord_pimc (not signed off): 24 passed; failed: clocks, electrical; open: slack
+
+- ``clocks`` fails only on its pending row, which no longer covers a miss:
+  clock-pin slew 32.6 ps at TT (limit 60, none of 16,564 pins over), port
+  registers within 38.1, 40.4 and 42.4 ps of the mean at SS, TT and FF
+  (limit 50). The row is gone.
+- ``slack``: setup -20.1 ps at SS, ``evt_valid`` into ``u_rls.sel_a_pi``,
+  23 of 33,844 endpoints, 150.8 ps in all; the five worst are all
+  ``evt_valid`` paths into the RLS engine's control registers. TT +106.4 ps,
+  FF +173.9 ps, shift +548.2 ps. Hold +20.0, +17.2 and +10.0 ps at SS, TT
+  and FF.
+- ``electrical``: slew 413.4 ps at SS (392.2 at TT, 381.7 at FF) against
+  320 ps on ``_086565_/A2`` and ``_087140_/B2``, two ``OA222x2`` inputs of
+  ``net6008``. Its driver ``place6009`` (``BUFx3``, SLVT) stands at
+  (171.2, 29.7) um by ``u_snap3``, beside its third load, the scan input of
+  ``u_snap3.rdata[76]``; the two ``OA222`` inputs lie 110 um west at
+  (60.5, 25.1) um. Global route's repair had passed it at its 30% margin.
+  Capacitance and fanout are clean.
+- Routing (0 violations, 0 of 100,124 nets open), DRC, LVS, IR drop (VDD
+  0.457%), power (39.35 mW at TT on the workload), equivalence, crossings,
+  both netlists' simulations (24 of 24), bench, coverage and mutants pass.
+
+The project's reports on the same layout: ``make slvt-share`` 0.67% of
+99,261 cells, ``make acc-loops`` +689.5 ps at SS, ``make ir-share``
+0.457% against 1.0%, all PASS. ``make check-views`` passed, within 2.1 ps at
+SS and 1.9 ps at FF.
+
+Port capture skew by flavour in the ECO
+---------------------------------------
+
+No setup swap was possible on ``r21``'s routes, so the ECO now first
+clocks later the registers that an input's path reaches with less than the
+setup margin, by swapping the leaf buffer that clocks them to the next
+slower flavour (``skew_ports_by_flavour`` in ``flow/eco.tcl``); a swap stays
+only where the endpoint gains and no data pin of a register on that leaf
+falls below its margin. Run on a copy of ``r21``'s ``7_patch.odb`` (not fed
+to the finish stage or sign-off), it swapped 14 leaf buffers from LVT to RVT,
+each adding 7 to 11 ps at its endpoint::
+
+    clkbuf_leaf_7_u_rls.g_pbuf\[0\].u_pbuf.clk_regs to BUFx8_ASAP7_75t_R: u_rls.sel_a_pi$_SDFF_PP0_/D from -22.6 to -14.6 ps
+    after flavour swaps (flow constraints, scan_en free, parasitics from 7_patch.spef)
+    SS: worst setup -14.6 ps, total -35.9 ps over 11 failing endpoints; worst hold 16.8 ps, total 0.0 ps over 0 failing endpoints
+    FF: worst setup 175.6 ps, total 0.0 ps over 0 failing endpoints; worst hold 10.0 ps, total 0.0 ps over 0 failing endpoints
+
+(``r21``'s own ECO: -22.6 ps over 27 endpoints, the same hold.)
+
+Port capture skew at global route (``r22``)
+-------------------------------------------
+
+The same idea before routing, with whole buffers: a register that an
+input's path reaches with less than 25 ps of setup slack gets ``BUFx4``
+delay buffers at its clock pin (``skew_port_captures``), as far as the paths
+that it launches keep 25 ps and its offset stays under a limit. ``r22`` ran
+the global-route stage alone on ``r21``'s tree-stage database, at four
+threads, with a limit of 30 ps. Two earlier starts stopped: one on a
+command that this OpenROAD lacks (``sta::corners``), one on a crash in
+``Path::minMax`` because the slack queries freed the path objects that the
+loop still read; the endpoints are now read first.
+
+It delayed 166 registers (137 by one buffer, 29 by two) with 59 buffers.
+Figures at the end of global route::
+
+                                       r21               r22
+    setup at SS (TNS)              -24.8 (-397.6)     -14.8 (-15.7)
+    hold at FF                        +11.3              +12.7
+    port registers (SS and FF)     -34.8 .. +43.0     -28.8 .. +47.9
+    worst branch at SS                 37.6               37.9
+    cells                             99,261             99,425
+
+The input paths met. ``u_rls.pi_reading`` took two buffers from at least
+10 ps before the mean to 47.6 ps after it: a buffer gave more than the 20 ps
+that the limit counts. The limit is now 20 ps. The worst path left is the
+clock-gate enable path from ``core_rst`` into ``u_rls.u_gate.u_icg``::
+
+    core_rst$_DFF_P_/CLK at 735.9 ps, through three buffers of its fan-out tree and an AND4/AND5 chain
+    u_rls.u_gate.u_icg/ENA arrives 1067.8 ps; the gate's clock at 128.0 ps, setup time 45.0 ps
+    slack -14.8 ps
+
+The gate sits near the root of the tree (128 ps) and clocks the whole
+engine, whose registers are about 550 ps below it, and ``repair_timing``
+leaves gating checks alone: the path kept the same cells from ``r20`` on. A
+resize of the path's cells by drive strength was tried on ``r22``'s first
+global route (placement estimate: -4.7 to -0.3 ps) and in a global-route run
+(no resize improved it), so it is not in the flow. Routed and extracted, the enable met setup by
+1.1 ps at SS in ``r21``'s sign-off (its worst path there starts at
+``rs_w_valid``), with no margin to spare.

@@ -221,6 +221,32 @@ clocks and says little. Overflow and DRC come with routing.
      - 99,372
      - 14,949
 
+   * - ``r21_level_trial`` (``r21``)
+     - RTL ``b6fe0fb``, ``r17``'s placement, the flow of ``3d4209e``
+       (register levels, repairs that leave the tree alone)
+     - sign-off: ``SIGNOFF FAIL``, 24 checks pass; routed with no violation
+       after iteration 7; setup -20.1 ps at SS (``evt_valid`` paths), two
+       pins at 413.4 ps of slew, clock pins and port registers met
+     - -20.1 (SS, sign-off)
+     - -150.8
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 99,261
+     - 14,938
+   * - ``r21_level_trial`` (``r22``)
+     - ``r21``'s tree, the global route of ``1d09eb7`` (port capture
+       skew, limit 30 ps), a trial
+     - global route: input paths met, a clock-gate enable path left
+     - -14.8 (SS, global route, repaired)
+     - -15.7
+     - +12.7 (FF, global route)
+     - 0
+     -
+     - 99,425
+     - 14,948
+
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r09`` (``signoff run ... --record`` through
-``make signoff``).
+figures of the sign-off run of ``r21`` (``signoff run ... --record`` in its
+scratch clone, where the lock was not at hand and the lock check read not
+applicable).

@@ -10,10 +10,11 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7: M2 blue, M3 green, M4 red, M5 orange, M6 violet, M7 yellow. The six SRAM macros stand in a row on the south edge.](runs/layout_r09.png)
+![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r21.png)
 
-The picture is the routed layout of the fifth pass (`r09`), the first on the
-12-coefficient design; `runs/placement.png` shows its placement by unit.
+The picture is the routed layout of `r21`, the first routed layout of the
+frozen RTL; `runs/layout_r09.png` is the fifth pass's, and
+`runs/placement.png` shows that pass's placement by unit.
 
 **The design is not signed off.** The RTL is frozen at `b6fe0fb` with
 `NUM_COEF` at 12 (`runs/rtl_freeze.rst`). That commit changes one line of the
@@ -22,30 +23,26 @@ event aborting the RLS engine's own save read during its weight copy left the
 weight rings misaligned for the next update, and they now realign during the
 snoop as well. Bench, coverage and mutants pass on `b6fe0fb`.
 
-No layout of `b6fe0fb` is signed off yet. The fifth pass (`r09`,
-`runs/r09_fifth_pass.rst`) laid out `d10e95b` to GDS and read `SIGNOFF OPEN`
-with 25 checks passed, missing hold by 0.06 ps at SS on one port path and
-clock-pin slew (131.6 ps at TT against 60 ps on 36 SRAM read-data
-registers); on the same routes (`r10`, `runs/r10_patch_trial.rst`) the
-ECO's corrected margins closed hold. The passes of `b6fe0fb` since then
-(`runs/r11_r12_passes.rst`, `runs/r14_sixth_pass.rst`,
-`runs/r17_seventh_pass.rst`) placed each SRAM's read-data registers before
-its pins and parted clock nets at the macro row; without the placement
-padding (`r17`, now the flow's setting) they reached global route at
--4.9 ps of setup at SS, +11.5 ps of hold at FF and the port registers
-within -41.3 to +44.7 ps of the mean. Their detailed routes (`r14`, `r17`)
-were stopped as not converging: 986 and 902 violations after iteration 3, where `r09` had
-201. The router's violations after iteration 1 gather in the coefficient bank above
-`u_snap1` (564 of 6,190 in one 10 um tile), where the tree stage's balance
-had put a chain of eight or nine delay buffers at each of the bank's 24
-clock gates. The balance now puts delay that a whole subtree needs once
-above it (`r20`): the bank's tile keeps 9 delay buffers where it had 79,
-but global route ends at -23.0 ps of setup at SS with one port register
-65.4 ps early. Its detailed route had 4,958 violations after iteration 1
-(`r17`: 6,190; `r09`: 4,441), 177 in the tile that had held 564, and was
-not completed. The table's layout
-figures come from `r09` and `r10`, on the `d10e95b` netlist; the function
-figures from `b6fe0fb`.
+`r21` (`runs/r21_level_trial.rst`) laid out `b6fe0fb` with the flow of
+`3d4209e` on the committed flow's placement, routed it with no violation
+after seven iterations (`r14` and `r17`, stopped, still had 239 after ten
+iterations and 902 after four), and
+read `SIGNOFF FAIL` with 24 checks passed. Clock-pin slew (32.6 ps at TT
+against 60) and the port registers (42.4 ps against 50) are met, hold is
+met at every corner, and routing, DRC, LVS, IR drop, power, equivalence and
+both netlists' simulations pass. Two things miss: setup by 20.1 ps at SS on
+23 endpoints, the worst of them `evt_valid` paths into RLS engine registers
+that the tree clocks about 35 ps before the mean from which input budgets
+count, and slew on two pins of one 110 um net at 413.4 ps against 320. Since
+`r21`, the global route clocks such input-captured registers later
+(`r22`, on `r21`'s tree: setup -14.8 ps at global route, on a clock-gate
+enable path, the input paths met), the ECO does the same by flavour on the
+routed database (on `r21`'s routes: -22.6 ps to -14.6 ps), and the
+global-route repair buffers signal wires over 80 um. Those changes are not
+routed yet. `r21` ran in a scratch clone with its tree stage and global
+route at four threads, so `make signoff` from a clean checkout has not been
+run on this flow. The table's layout figures come from `r21` unless it says
+otherwise; the function figures from `b6fe0fb`.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
@@ -55,25 +52,25 @@ figures from `b6fe0fb`.
 | bit-exact against the model | every run | 16 of 16 bench items pass on RTL (with `save_abort`) | `signoff run --only lock,design,bench,coverage,mutants` at `b6fe0fb` | met |
 | coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `b6fe0fb` | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `b6fe0fb` | met |
-| netlist simulation | every run on both netlists | 22 of 22 items on the synthesis and final netlists | sign-off `r09` | met |
-| setup at SS, OCV 5% | no negative slack | +3.8 ps (func); shift +667.6 ps | sign-off `r09` | met |
-| hold at SS, TT, FF | no negative slack | +14.4 ps at SS, +13.4 ps at TT, +7.1 ps at FF (`r09`: -0.06 ps at SS on `scan_in[3]`) | sign-off `r10` (`d10e95b` netlist) | met on `r10`; `b6fe0fb` not laid out yet |
-| accumulate loops | close in one cycle at 1.0 GHz | +693.1 ps at SS, extracted | `make acc-loops` on `r09` | met |
-| clock-pin slew | 60 ps at TT | 131.6 ps, 36 of 16,564 register clock pins over (SRAM read-data registers) | sign-off `r09` and `r10` | miss |
-| port-register skew | 50 ps at SS (sign-off) | 48.6 ps | sign-off `r09` | met |
-| signal slew, capacitance, fanout | 320 ps and the kit's limits | none over | sign-off `r09` | met |
-| SLVT share | at most 28% of cells | 0.32% of 97,123 | `make slvt-share` on `r09` | met |
-| static IR drop | 3% per rail (block share 1.0%) | 0.718% of the supply, fed at the M7/M8 crossings | sign-off `r09` and `make ir-share` | met |
+| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r21` | met |
+| setup at SS, OCV 5% | no negative slack | -20.1 ps at SS (func, `evt_valid` into `u_rls.sel_a_pi`, 23 endpoints, -150.8 ps in all); +106.4 ps at TT, +173.9 ps at FF; shift +548.2 ps | sign-off `r21` | miss |
+| hold at SS, TT, FF | no negative slack | +20.0 ps at SS, +17.2 ps at TT, +10.0 ps at FF (func and shift) | sign-off `r21` | met |
+| accumulate loops | close in one cycle at 1.0 GHz | +689.5 ps at SS, extracted | `make acc-loops` on `r21` | met |
+| clock-pin slew | 60 ps at TT | 32.6 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r21` | met |
+| port-register skew | 50 ps (sign-off) | 42.4 ps at FF, 40.4 ps at TT, 38.1 ps at SS | sign-off `r21` | met |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 413.4 ps at SS on two pins of one net (`_086565_/A2`, `_087140_/B2`); capacitance and fanout clean | sign-off `r21` | miss |
+| SLVT share | at most 28% of cells | 0.67% of 99,261 | `make slvt-share` on `r21` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.457% of the supply (VDD), fed at the M7/M8 crossings | sign-off `r21` and `make ir-share` | met |
 | idle to full-load power | at most 15% | 9.26% (1.780 against 19.215 mW, extracted, clock tree included) | `make power-ratio` on `r09` | met |
 | four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r09` | met |
 | scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r09` | met |
 | scan chains | under 1,500 flops | 12 core chains of 1,371 and 1,372, one fabric chain of 101 | `r09` stitch report, floorplan check | met |
-| size | about 49,000 placed cells (an estimate) | 83,373 placed before the tree, 97,123 routed (84,014 from synthesis, locked limit 98,000) | `r09` | see the specification's size section |
-| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r09` | met |
-| routing | no violation, no open | 0 router violations, no open net | sign-off `r09` | met |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r09` | met |
-| equivalence, crossings | pass | pass | sign-off `r09` | met |
-| views read back | LEF, Liberty and netlist agree with the block | within 1.5 ps at SS and 1.4 ps at FF (limit 5 ps) | `make check-views` on `r09` | met |
+| size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 99,261 routed (83,998 from synthesis, locked limit 98,000) | `r21` | see the specification's size section |
+| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r21` | met |
+| routing | no violation, no open | 0 router violations, 0 of 100,124 signal nets open | sign-off `r21` | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r21` | met |
+| equivalence, crossings | pass | pass | sign-off `r21` | met |
+| views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps) | `make check-views` on `r21` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
