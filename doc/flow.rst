@@ -281,6 +281,10 @@ Global route
   data nets that the repairs may need to buffer. In ``r08`` the repairs
   swapped two of the three root buffers to SLVT, and the two halves of the
   tree drifted 21 ps apart at global route and 27 ps after routing.
+- ``repair_design`` buffers signal wires over 80 um (``ROUTE_MAX_WIRE_UM``):
+  in ``r21`` a ``BUFx3`` by ``u_snap3`` drove a scan input beside it and two
+  ``OA222`` inputs 110 um west, which global route passed at its 30% slew
+  margin and sign-off read at 413.4 ps of slew at SS (limit 320).
 - ``repair_design`` (slew and capacitance margins of 30% and 10%) and
   ``repair_timing`` (setup margin 10 ps, hold 15 ps) then work on
   global-route parasitics. In ``r07``, at a 10% slew margin, extracted slews

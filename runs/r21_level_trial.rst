@@ -181,10 +181,17 @@ figures in ``signoff.csv``)::
   0.457%), power (39.35 mW at TT on the workload), equivalence, crossings,
   both netlists' simulations (24 of 24), bench, coverage and mutants pass.
 
-The project's reports on the same layout: ``make slvt-share`` 0.67% of
-99,261 cells, ``make acc-loops`` +689.5 ps at SS, ``make ir-share``
-0.457% against 1.0%, all PASS. ``make check-views`` passed, within 2.1 ps at
-SS and 1.9 ps at FF.
+The project's reports on the same layout all pass: ``make slvt-share``
+0.67% of 99,261 cells, ``make acc-loops`` +689.5 ps at SS, ``make
+ir-share`` 0.457% against 1.0%, ``make gate-reset`` 18 of 18 control
+outputs known, ``make power-ratio`` 8.65% (idle 1.690 mW, full 19.543 mW),
+and ``make scan-flush`` 13 chains flushed in 1,629 shift cycles. The first
+``make scan-flush`` failed, as it should, on a missing chain report: the
+scratch build's ``reports/`` came from another clone and lacked
+``scan_chains.txt``. CI's fresh clone of ``1d09eb7`` built synthesis,
+grid and placement byte for byte equal to ``r21``'s, and its chain report
+served the second run. ``make check-views`` passed, within 2.1 ps at SS
+and 1.9 ps at FF.
 
 Port capture skew by flavour in the ECO
 ---------------------------------------

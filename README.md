@@ -61,10 +61,10 @@ otherwise; the function figures from `b6fe0fb`.
 | signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 413.4 ps at SS on two pins of one net (`_086565_/A2`, `_087140_/B2`); capacitance and fanout clean | sign-off `r21` | miss |
 | SLVT share | at most 28% of cells | 0.67% of 99,261 | `make slvt-share` on `r21` | met |
 | static IR drop | 3% per rail (block share 1.0%) | 0.457% of the supply (VDD), fed at the M7/M8 crossings | sign-off `r21` and `make ir-share` | met |
-| idle to full-load power | at most 15% | 9.26% (1.780 against 19.215 mW, extracted, clock tree included) | `make power-ratio` on `r09` | met |
-| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r09` | met |
-| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r09` | met |
-| scan chains | under 1,500 flops | 12 core chains of 1,371 and 1,372, one fabric chain of 101 | `r09` stitch report, floorplan check | met |
+| idle to full-load power | at most 15% | 8.65% (1.690 against 19.543 mW, extracted, clock tree included) | `make power-ratio` on `r21` | met |
+| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r21` | met |
+| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r21` | met |
+| scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r21`, CI at `1d09eb7`), floorplan check | met |
 | size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 99,261 routed (83,998 from synthesis, locked limit 98,000) | `r21` | see the specification's size section |
 | die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r21` | met |
 | routing | no violation, no open | 0 router violations, 0 of 100,124 signal nets open | sign-off `r21` | met |
@@ -102,7 +102,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-tests |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits and repair; detailed route and extraction; slow clock leaves brought to their loads on the routed database and routed again; the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
+| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits, later clocks for registers that input paths reach short of slack, and repair; detailed route and extraction; slow clock leaves brought to their loads on the routed database and routed again; the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
 | `make views` | GDS, LEF, Liberty (SS and FF, one corner a session), netlist, SPEF and SDC for the top |
 | `make check-views` | reads the LEF, each Liberty and the netlist back as the top does and compares them with the block |
 | `make signoff` | every stage from a clean build, the whole sign-off run, then the project's reports |
