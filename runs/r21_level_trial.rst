@@ -252,3 +252,27 @@ global route (placement estimate: -4.7 to -0.3 ps) and in a global-route run
 (no resize improved it), so it is not in the flow. Routed and extracted, the enable met setup by
 1.1 ps at SS in ``r21``'s sign-off (its worst path there starts at
 ``rs_w_valid``), with no margin to spare.
+
+Global route with the committed settings (``r22b``)
+---------------------------------------------------
+
+The global-route stage of ``fa54a74`` (skew limit 20 ps, ``repair_design``
+with 80 um of longest wire) on ``r21``'s tree-stage database, four
+threads. The repair found 1,180 long wires and put 1,636 buffers in 1,248
+nets (``r22``: 478 in 265), and took 18 minutes where it had taken 7. The
+skew step put in 37 buffers. At the end of global route::
+
+    port registers SS: 560, from -27.7 ps (u_rls.u_lane.prod_valid$_SDFF_PP0_/CLK) to 32.4 ps (u_cache.u_divider.quotient[11]$_DFFE_PP_/CLK) off the mean
+    port registers FF: 560, from -20.1 ps (u_rls.u_lane.prod_valid$_SDFF_PP0_/CLK) to 42.3 ps (u_cache.u_divider.quotient[11]$_DFFE_PP_/CLK) off the mean
+    global route, repaired
+    SS: worst setup -25.7 ps worst hold 21.0 ps
+    FF: worst setup 174.0 ps worst hold 12.0 ps
+    total negative setup -25.7 ps, hold 0.0 ps
+    100513 standard cells besides taps and fill, 15166.4 um2
+
+Every input path meets (the next worst endpoint, ``evt_valid`` into
+``u_rls.u_lane.acc_done``, +0.8 ps), and the one failing endpoint is the
+clock-gate enable of ``u_rls.u_gate.u_icg`` from ``core_rst``, 11 ps worse
+than in ``r22``. It met by 1.1 ps at ``r21``'s sign-off from -14.8 ps or so
+at global route, so it is the path to fix before the next full run, by
+moving delay above that gate or clocking ``core_rst`` earlier. Not routed.

@@ -235,8 +235,8 @@ clocks and says little. Overflow and DRC come with routing.
      - 99,261
      - 14,938
    * - ``r21_level_trial`` (``r22``)
-     - ``r21``'s tree, the global route of ``1d09eb7`` (port capture
-       skew, limit 30 ps), a trial
+     - ``r21``'s tree, the global route of ``1d09eb7`` with a skew limit
+       of 30 ps and a gate-enable resize step since dropped, a trial
      - global route: input paths met, a clock-gate enable path left
      - -14.8 (SS, global route, repaired)
      - -15.7
@@ -245,6 +245,17 @@ clocks and says little. Overflow and DRC come with routing.
      -
      - 99,425
      - 14,948
+   * - ``r21_level_trial`` (``r22b``)
+     - ``r21``'s tree, the global route of ``fa54a74`` (skew limit 20 ps,
+       80 um longest wire), a trial
+     - global route: input paths met, the clock-gate enable path at -25.7
+     - -25.7 (SS, global route, repaired)
+     - -25.7
+     - +12.0 (FF, global route)
+     - 0
+     -
+     - 100,513
+     - 15,166
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r21`` (``signoff run ... --record`` in its

@@ -34,12 +34,13 @@ both netlists' simulations pass. Two things miss: setup by 20.1 ps at SS on
 23 endpoints, the worst of them `evt_valid` paths into RLS engine registers
 that the tree clocks about 35 ps before the mean from which input budgets
 count, and slew on two pins of one 110 um net at 413.4 ps against 320. Since
-`r21`, the global route clocks such input-captured registers later
-(`r22`, on `r21`'s tree: setup -14.8 ps at global route, on a clock-gate
-enable path, the input paths met), the ECO does the same by flavour on the
-routed database (on `r21`'s routes: -22.6 ps to -14.6 ps), and the
-global-route repair buffers signal wires over 80 um. Those changes are not
-routed yet. `r21` ran in a scratch clone with its tree stage and global
+`r21`, the global route clocks such input-captured registers later, the ECO
+does the same by flavour on the routed database (on `r21`'s routes: -22.6 ps
+over 27 endpoints to -14.6 ps over 11), and the global-route repair buffers
+signal wires over 80 um. On `r21`'s tree with those settings (`r22b`) every
+input path met at global route, and the one failing endpoint was the enable
+of the RLS engine's clock gate from `core_rst`, at -25.7 ps (it met by
+1.1 ps at `r21`'s sign-off). Those changes are not routed yet. `r21` ran in a scratch clone with its tree stage and global
 route at four threads, so `make signoff` from a clean checkout has not been
 run on this flow. The table's layout figures come from `r21` unless it says
 otherwise; the function figures from `b6fe0fb`.
@@ -125,7 +126,7 @@ routing run fits on this machine at a time. A whole sign-off run takes about
 25 minutes at `-j 8`, and the project's reports about 15 more. CI does not run the back
 end.
 
-The test command is `make ci`; from an empty build it took about 22 minutes on 15 cores (run `r03`). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty clone it took 1,237 s on 15 cores (CI on `1d09eb7`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
