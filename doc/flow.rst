@@ -281,10 +281,14 @@ Global route
   data nets that the repairs may need to buffer. In ``r08`` the repairs
   swapped two of the three root buffers to SLVT, and the two halves of the
   tree drifted 21 ps apart at global route and 27 ps after routing.
-- ``repair_design`` buffers signal wires over 80 um (``ROUTE_MAX_WIRE_UM``):
+- ``repair_design`` buffers signal wires over 100 um (``ROUTE_MAX_WIRE_UM``):
   in ``r21`` a ``BUFx3`` by ``u_snap3`` drove a scan input beside it and two
   ``OA222`` inputs 110 um west, which global route passed at its 30% slew
-  margin and sign-off read at 413.4 ps of slew at SS (limit 320).
+  margin and sign-off read at 413.4 ps of slew at SS (limit 320). At 100 um
+  that net gets a buffer (``r22c``: 1,106 buffers in 847 nets); at 80 um
+  (``r22b``: 1,636 in 1,248) the rule also buffered ``core_rst``'s fan-out
+  on the path into the RLS engine's clock gate, whose enable fell from
+  -15.2 to -25.7 ps at global route.
 - ``repair_design`` (slew and capacitance margins of 30% and 10%) and
   ``repair_timing`` (setup margin 10 ps, hold 15 ps) then work on
   global-route parasitics. In ``r07``, at a 10% slew margin, extracted slews

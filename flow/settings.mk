@@ -121,8 +121,10 @@ ROUTE_SLEW_MARGIN      = 30
 ROUTE_CAP_MARGIN       = 10
 # Longest signal wire (um) that the global-route repair leaves unbuffered. In r21 a BUFx3 in the macro row
 # drove one scan input beside it and two OA222 inputs 110 um west; global route passed it, and sign-off
-# read 413 ps of slew at SS on the far pins (runs/r21_level_trial.rst).
-ROUTE_MAX_WIRE_UM      = 80
+# read 413 ps of slew at SS on the far pins. At 100 that net gets a buffer (r22c); at 80 (r22b) the rule
+# also buffered core_rst's fan-out on the path into the RLS engine's clock gate, which fell from -15.2
+# to -25.7 ps at global route (runs/r21_level_trial.rst).
+ROUTE_MAX_WIRE_UM      = 100
 ROUTE_SETUP_MARGIN     = 10
 ROUTE_HOLD_MARGIN      = 15
 # Registers that an input's path reaches with less setup slack than the margin (ps) are clocked later, to

@@ -276,3 +276,27 @@ clock-gate enable of ``u_rls.u_gate.u_icg`` from ``core_rst``, 11 ps worse
 than in ``r22``. It met by 1.1 ps at ``r21``'s sign-off from -14.8 ps or so
 at global route, so it is the path to fix before the next full run, by
 moving delay above that gate or clocking ``core_rst`` earlier. Not routed.
+
+Longest wire at 100 um (``r22c``)
+---------------------------------
+
+``r22b``'s path into the gate had one buffer more than ``r22``'s: the
+longest-wire rule had split ``core_rst``'s fan-out net after ``place7406``
+(``wire21312``, 20.1 ps). The same run at eight threads with
+``ROUTE_MAX_WIRE_UM`` = 100 found 743 long wires and put 1,106 buffers in 847
+nets. It still buffered ``net6008``, the slew miss of ``r21`` (``wire21493``
+between ``place6009`` and the two ``OA222`` inputs), and left ``core_rst``'s
+fan-out as it was::
+
+    port registers SS: 560, from -27.2 ps (u_rls.u_lane.prod_valid$_SDFF_PP0_/CLK) to 32.7 ps (u_cache.u_divider.quotient[11]$_DFFE_PP_/CLK) off the mean
+    port registers FF: 560, from -19.8 ps (u_rls.u_lane.prod_valid$_SDFF_PP0_/CLK) to 42.7 ps (u_cache.u_divider.quotient[11]$_DFFE_PP_/CLK) off the mean
+    SS: worst setup -15.2 ps worst hold 20.1 ps
+    FF: worst setup 185.6 ps worst hold 12.7 ps
+    total negative setup -20.6 ps, hold 0.0 ps
+    99970 standard cells besides taps and fill, 15080.9 um2
+
+The failing endpoints are the gate's enable from ``core_rst`` (-15.2 ps) and
+``evt_valid`` into ``u_cache.u_recall.select_lo[3]`` (-5.3 ps), a register
+already clocked late enough that the window let the skew step add nothing
+(in ``r22``: -36.0 ps before the repairs, 0 steps). The flow takes 100 um.
+Neither trial is routed.

@@ -256,6 +256,18 @@ clocks and says little. Overflow and DRC come with routing.
      -
      - 100,513
      - 15,166
+   * - ``r21_level_trial`` (``r22c``)
+     - as ``r22b`` with 100 um of longest wire (the setting of the next
+       commit), a trial
+     - global route: the clock-gate enable path at -15.2, one input path
+       at -5.3
+     - -15.2 (SS, global route, repaired)
+     - -20.6
+     - +12.7 (FF, global route)
+     - 0
+     -
+     - 99,970
+     - 15,081
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r21`` (``signoff run ... --record`` in its

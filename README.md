@@ -37,10 +37,12 @@ count, and slew on two pins of one 110 um net at 413.4 ps against 320. Since
 `r21`, the global route clocks such input-captured registers later, the ECO
 does the same by flavour on the routed database (on `r21`'s routes: -22.6 ps
 over 27 endpoints to -14.6 ps over 11), and the global-route repair buffers
-signal wires over 80 um. On `r21`'s tree with those settings (`r22b`) every
-input path met at global route, and the one failing endpoint was the enable
-of the RLS engine's clock gate from `core_rst`, at -25.7 ps (it met by
-1.1 ps at `r21`'s sign-off). Those changes are not routed yet. `r21` ran in a scratch clone with its tree stage and global
+signal wires over 100 um. On `r21`'s tree with those settings (`r22c`)
+global route left two endpoints short: the enable of the RLS engine's clock
+gate from `core_rst` at -15.2 ps (as in `r21`'s global route; it met by
+1.1 ps at `r21`'s sign-off) and `evt_valid` into
+`u_cache.u_recall.select_lo[3]` at -5.3 ps. Those changes are not routed
+yet. `r21` ran in a scratch clone with its tree stage and global
 route at four threads, so `make signoff` from a clean checkout has not been
 run on this flow. The table's layout figures come from `r21` unless it says
 otherwise; the function figures from `b6fe0fb`.
