@@ -28,7 +28,7 @@ $(BUILD)/cts.inputs: $(BUILD)/5_place.odb FORCE
 	  flow/cts.tcl $(SDC))
 $(BUILD)/groute.inputs: $(BUILD)/6_cts.odb FORCE
 	$(call stamp,PLACE CTS ROUTE ECO PATCH,$< flow/common.tcl flow/checks.tcl flow/clock_balance.tcl flow/stage.tcl \
-	  flow/clock_leaves.tcl flow/groute.tcl $(SDC))
+	  flow/clock_leaves.tcl flow/gate_enables.tcl flow/groute.tcl $(SDC))
 $(BUILD)/route.inputs: $(BUILD)/7_global.odb FORCE
 	$(call stamp,PLACE CTS ROUTE,$< flow/common.tcl flow/clock_balance.tcl flow/stage.tcl flow/route.tcl $(SDC))
 $(BUILD)/patch.inputs: $(BUILD)/7_route.odb FORCE

@@ -3,6 +3,7 @@ source flow/checks.tcl
 source flow/clock_balance.tcl
 source flow/stage.tcl
 source flow/clock_leaves.tcl
+source flow/gate_enables.tcl
 
 read_db $build/6_cts.odb
 read_libraries $::env(CTS_CORNERS)
@@ -120,6 +121,40 @@ estimate_parasitics -global_routing
 puts $report "port capture skew: $skewed delay buffers"
 report_clock_balance $report $::env(CTS_CORNERS)
 elapsed {port capture skew}
+
+# CLOCK-GATE ENABLES
+# A gate's enable is checked at the gate's clock, high in the tree, and repair_timing cannot mend it once
+# resizing is spent: in r22b it stopped at -25.8 ps on the RLS engine's gate. Gates short of
+# ROUTE_GATE_MARGIN are placed at the median of their nets' pins, then given back the latency that their
+# loads gained as delay buffers in front of them, and the registers that launch their enables are hung a
+# stage higher (flow/gate_enables.tcl). Each step is routed again before the next one reads the timing.
+set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+global_route -start_incremental
+set placed [place_gates_by_enable $::env(ROUTE_GATE_MARGIN)]
+foreach entry $placed {
+  dict unset names [[lindex $entry 0] getName]
+}
+legalize_new $names
+global_route -end_incremental -congestion_report_file $reports/congestion_gates.rpt
+estimate_parasitics -global_routing
+set names [dict create {*}[concat {*}[lmap inst [$block getInsts] { list [$inst getName] 1 }]]]
+global_route -start_incremental
+set delayed [delay_moved_gates $placed]
+global_connect
+legalize_new $names
+global_route -end_incremental -congestion_report_file $reports/congestion_gate_delay.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+set launched [launch_gate_enables $::env(ROUTE_GATE_MARGIN) $::env(ROUTE_GATE_HOLD_MARGIN) \
+                $::env(ROUTE_GATE_SETUP_MARGIN)]
+global_route -end_incremental -congestion_report_file $reports/congestion_launch.rpt
+estimate_parasitics -global_routing
+puts $report "clock-gate enables: [llength $placed] gates placed, $delayed delay buffers, [llength $launched] registers hung higher"
+foreach entry $launched {
+  puts $report "  [lindex $entry 0]: from [lindex $entry 1] to [lindex $entry 2]"
+}
+report_clock_balance $report $::env(CTS_CORNERS)
+elapsed {clock-gate enables}
 
 # The repairs below leave the clock tree's buffers alone: in r08 they swapped two of the three root buffers
 # to SLVT, and the two halves of the tree drifted 21 ps apart. The gates stay free, since their enable
