@@ -323,6 +323,73 @@ proc skew_ports_by_flavour {setup_margin hold_margin} {
   return $swapped
 }
 
+# The worst slack in ps of a side (max or min) over every endpoint but one pin, by name.
+proc worst_but {side skip} {
+  set slacks {}
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 2 -endpoint_path_count 1] {
+    if {[get_full_name [$path_end pin]] ne $skip} {
+      lappend slacks [sta::time_sta_ui [$path_end slack]]
+    }
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# A clock gate whose enable has less setup slack than the margin is clocked later where the buffers
+# above it that clock nothing else take the next slower flavour, nearest first: its check and its
+# registers both come later. At global route in r24 the RLS engine's gate was the last gate short, at
+# -5.8 ps, after the global-route steps of flow/gate_enables.tcl. A swap stays where the enable's slack
+# rises, the worst setup slack of the other endpoints falls neither below the margin nor, where it was
+# below already, any further, and the worst hold slack falls neither below zero nor, where it was below
+# already, any further. The registers under the gate are captured later, and the hold repair that follows
+# takes up their margin. On r21's patched routes, the RLS gate's clock driver to RVT took its check from
+# +1.1 to +9.0 ps and the other endpoints' worst setup from -22.6 to -14.4 ps, but a scan path into the
+# gate's registers from +2.7 to -1.9 ps of hold, so it was put back there; the stage therefore tries the
+# gates again after the hold repair. Returns the number of buffers swapped.
+proc delay_gates_by_flavour {setup_margin} {
+  set enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_gate $inst] && [$inst findITerm ENA] ne "NULL" && [[$inst findITerm ENA] getNet] ne "NULL"} {
+      lappend enables [sta::find_pin "[$inst getName]/ENA"]
+    }
+  }
+  set ends {}
+  if {[llength $enables]} {
+    foreach path_end [find_timing_paths -to $enables -path_delay max -group_path_count 100000 \
+                        -endpoint_path_count 1 -slack_max $setup_margin] {
+      lappend ends [get_full_name [$path_end pin]]
+    }
+  }
+  set swapped 0
+  foreach end $ends {
+    set pin [sta::find_pin $end]
+    set gate [sta::sta_to_db_inst [$pin instance]]
+    foreach buffer [exclusive_buffers [[$gate findITerm CLK] getNet]] {
+      set master [slower_master $buffer]
+      if {$master eq ""} continue
+      set before [get_property $pin slack_max]
+      set setup [worst_but max $end]
+      set hold [worst_but min ""]
+      set old [[$buffer getMaster] getName]
+      set touch [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      replace_cell [sta::find_instance [$buffer getName]] $master
+      set after [get_property $pin slack_max]
+      set setup_now [worst_but max $end]
+      set hold_now [worst_but min ""]
+      if {$after > $before && ($setup_now >= $setup_margin || $setup_now >= $setup) &&
+          ($hold_now >= 0 || $hold_now >= $hold)} {
+        puts [format "  %s to %s: %s from %.1f to %.1f ps, other setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+                [$buffer getName] $master $end $before $after $setup $setup_now $hold $hold_now]
+        incr swapped
+      } else {
+        replace_cell [sta::find_instance [$buffer getName]] $old
+      }
+      $buffer setDoNotTouch $touch
+    }
+  }
+  return $swapped
+}
+
 # Outlines of every cell before the swaps: a swap that changed one would need new wires.
 proc outlines {} {
   set found {}
@@ -337,12 +404,18 @@ set outlines [outlines]
 global_route -start_incremental
 set skewed [skew_ports_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 puts $report "port capture skew: $skewed leaf clock buffers to a slower flavour"
+set delayed [delay_gates_by_flavour $::env(ECO_SETUP_MARGIN)]
+puts $report "clock-gate enables: $delayed clock buffers above gates to a slower flavour"
 set sped [repair_setup_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_ROUNDS)]
 puts $report "setup: $sped cells to a faster flavour"
 set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set sharpened [repair_slew_by_flavour $slew_limit $::env(ECO_HOLD_MARGIN) $::env(ECO_SLEW_ROUNDS)]
 puts $report "slew: $sharpened drivers to a faster flavour"
 set slowed [repair_hold_by_flavour $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_ROUNDS)]
+set delayed_late [delay_gates_by_flavour $::env(ECO_SETUP_MARGIN)]
+if {$delayed_late} {
+  incr slowed [repair_hold_by_flavour $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_ROUNDS)]
+}
 # The incremental router is left open: ending it reroutes the nets of every swapped cell, and in r07 that
 # took the detailed wires off 187 nets, which sign-off found open.
 set grown 0
@@ -361,6 +434,7 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] nets lost their wires in the flavour swaps, first [lindex $unrouted 0]"
 }
 puts $report "hold: $slowed cells to a slower flavour"
+puts $report "clock-gate enables after the hold repair: $delayed_late clock buffers above gates to a slower flavour"
 report_eco_figures "after flavour swaps"
 elapsed {flavour swaps}
 
