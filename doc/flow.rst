@@ -275,6 +275,29 @@ Global route
   35 ps before it: the ``evt_valid`` paths into them, SLVT from the port
   on, missed setup by 24.8 ps at global route (``runs/r21_level_trial.rst``).
   The hold repair below takes up the paths into the delayed registers.
+- Clock-gate enables (``flow/gate_enables.tcl``). A gate's enable is checked
+  at the gate's own clock pin, high in the tree, while the registers that
+  launch it sit at the leaves: in ``r22c`` the RLS engine's gate, 128 ps down
+  the tree, took its enable from ``core_rst``'s register, clocked at 736 ps,
+  and missed the check by 15.2 ps after repair. ``repair_timing`` works on
+  such a check but stops once resizing is spent (``r22b``: -25.8 ps). Gates
+  whose enable has less than 20 ps of setup slack (``ROUTE_GATE_MARGIN``) are
+  moved to the median of their nets' other pins (clock driver, gated-clock
+  loads, enable driver) and legalized; each is then given back, as ``BUFx4``
+  delay buffers in front of its clock pin (``clkgate``), the latency that its
+  loads gained, to the nearest 20 ps step; and a register that launches a
+  short enable is hung one stage higher, on the net above its leaf buffer,
+  where its outputs keep 15 ps of hold and its inputs 40 ps of setup. Each
+  step is routed again before the next reads the timing. In ``r24``, before
+  repair, five gates were short (``u_bank`` -22.2 ps, ``u_lane0`` -16.8,
+  ``u_lane1`` -16.5, ``u_rls`` -16.4, ``u_output`` +5.7). The RLS gate moved
+  from 74.2 to 87.8 um up, into the row of its clock driver, its three loads
+  and its enable's ``OR4``; its loads came 9.5 ps earlier and, rounded, took
+  no delay buffer; ``u_bank.select_term[2]`` was hung higher, and
+  ``core_rst``'s register was left (13.6 ps of hold). After repair the RLS
+  gate's check stood at -5.8 ps (``r22c``: -15.2), and the worst path was
+  ``evt_valid`` into the RLS engine at -7.7 ps, whose registers the move had
+  made 9.5 ps earlier (total -24.0 ps, against -20.6 in ``r22c``).
 - The repairs leave the clock tree alone: every buffer that drives a clock
   net is held (``setDoNotTouch``), and any swap or resize of a clock gate is
   put back after each repair, since the gates' enable and test inputs are
@@ -356,7 +379,21 @@ parasitics.
   than the setup margin is clocked later where its leaf buffer takes the
   next slower flavour (``skew_ports_by_flavour``, LVT to RVT): the swap
   stays where the endpoint gains and no data pin of a register on that leaf
-  falls below its margin (hold on inputs, setup on outputs). Setup then swaps cells on each failing path to the next faster
+  falls below its margin (hold on inputs, setup on outputs). A clock gate
+  whose enable is short of the setup margin is clocked later the same way:
+  the buffers above it that clock nothing else take the next slower flavour,
+  nearest first, where the enable gains, the other endpoints' worst setup
+  keeps its margin (or does not fall further) and the worst hold stays
+  positive (or does not fall further) (``delay_gates_by_flavour``). The step
+  runs once before the setup, slew and hold swaps and once after them, with
+  a hold round after it. On ``r21``'s patched routes, tried alone, the swap
+  was put back: a scan path into the RLS engine fell from +2.7 to -1.9 ps of
+  hold. In the whole stage there, the first try was put back as well, and
+  after the hold swaps the RLS gate's clock driver went to RVT, its check
+  from +1.1 to +9.0 ps and the other endpoints' worst setup from -14.6 to
+  -6.4 ps, and the stage ended at -6.4 ps on one endpoint with hold at
+  +11.1 and +9.0 ps at SS and FF (it had ended at -14.6 ps on 11).
+  Setup then swaps cells on each failing path to the next faster
   flavour, from the endpoint back, where hold at the cell stays over its
   margin. Nets whose slew passes 288 ps (sign-off's 320 ps less a 10%
   margin) get their driver swapped to the next faster flavour, which drives
