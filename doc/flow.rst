@@ -297,7 +297,13 @@ Global route
   ``core_rst``'s register was left (13.6 ps of hold). After repair the RLS
   gate's check stood at -5.8 ps (``r22c``: -15.2), and the worst path was
   ``evt_valid`` into the RLS engine at -7.7 ps, whose registers the move had
-  made 9.5 ps earlier (total -24.0 ps, against -20.6 in ``r22c``).
+  made 9.5 ps earlier (total -24.0 ps, against -20.6 in ``r22c``). A trial
+  on ``r21``'s tree (``r26``) rounded the delay buffers up wherever the
+  enable was still short: the lanes' gates, whose loads had come 2.7 and
+  1.9 ps earlier, took a 20 ps buffer each, and global route ended at
+  -17.3 ps with -248.9 ps in all (``tag_valid`` and
+  ``u_cache.u_recall.select_lo[3]`` first), so the count stays at the
+  nearest step.
 - The repairs leave the clock tree alone: every buffer that drives a clock
   net is held (``setDoNotTouch``), and any swap or resize of a clock gate is
   put back after each repair, since the gates' enable and test inputs are
