@@ -101,6 +101,93 @@ if {[dict size $slow] && !$::env(LEAF_REROUTE)} {
 }
 puts $report "[llength $changed] clock buffers moved or added"
 
+# SIGNAL SLEW
+# In r24 a BUFx5 (SLVT, the fastest flavour, so the ECO could not sharpen it) drove 32 gate inputs
+# 40 to 53 um west of it and one beside it, and sign-off read 440 ps of slew at SS against 320 on them:
+# global route had passed the net within its margin. Each signal net with an input pin over
+# LEAF_SIGNAL_SLEW at PATCH_CORNER has its loads grouped as the clock leaves' are, and every group whose
+# centre stands further than PATCH_NEAR_UM from the driver gets a driver of its own at that centre: a copy
+# of the driver on the same inputs where the driver is a buffer, so that no load gains a stage, and
+# otherwise a LEAF_SIGNAL_BUFFER in series. Nets with no such group are listed and left to the ECO's
+# flavour swaps. The new cells and their nets then take the leaf patch's way below: legalization with the
+# rest locked, and a route of only the nets that changed. Off with LEAF_SIGNAL_REROUTE = 0.
+proc slow_signal_nets {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} continue
+    set slew [expr {max($rise, $fall)}]
+    if {$slew <= $limit} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {SIGNAL RESET}} continue
+    dict lappend found [[$iterm getNet] getName] [get_full_name $pin] $slew
+  }
+  return $found
+}
+
+proc split_signal_net {net near cluster} {
+  set block [ord::get_db_block]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    puts $::report "  [$net getName]: driven by a port, left"
+    return {}
+  }
+  set changed {}
+  foreach group [load_groups [loads_of $net] $cluster] {
+    set gap [distance [$driver getLocation] [centre $group]]
+    if {$gap <= $near} continue
+    if {[is_buffer $driver]} {
+      set cell [copy_driver $driver $net $group slewpatch]
+      [[$cell findITerm Y] getNet] setSigType SIGNAL
+      set how "copy [$cell getName] of [[$driver getMaster] getName]"
+    } else {
+      lassign [centre $group] x y
+      insert_buffer -buffer_cell $::env(LEAF_SIGNAL_BUFFER)_ASAP7_75t_$::env(VT_BASE) \
+        -net [sta::find_net [$net getName]] \
+        -load_pins [lmap iterm $group { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }] \
+        -location [list [um $x] [um $y]] -buffer_name slewpatch
+      set cell [driver_of [[lindex $group 0] getNet]]
+      set how "[$cell getName] ([[$cell getMaster] getName]) in series"
+    }
+    lappend ::emptied [$net getName]
+    lappend changed $cell
+    puts $::report [format "  %s: %s for %d loads %.1f um from %s" [$net getName] $how [llength $group] \
+      [um $gap] [$driver getName]]
+  }
+  if {![llength $changed]} {
+    puts $::report "  [$net getName]: every group of loads within [um $near] um of [$driver getName], left"
+  }
+  return $changed
+}
+
+set slow_signals [slow_signal_nets $::env(LEAF_SIGNAL_SLEW)]
+puts $report [format "signal nets with an input over %.0f ps at %s: %d" $::env(LEAF_SIGNAL_SLEW) \
+  $::env(PATCH_CORNER) [dict size $slow_signals]]
+dict for {net list} $slow_signals {
+  set worst 0.0
+  foreach {pin slew} $list {
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts $report [format "  %s: %d pins, worst %.1f ps" $net [expr {[llength $list] / 2}] $worst]
+}
+if {[dict size $slow_signals] && $::env(LEAF_SIGNAL_REROUTE)} {
+  if {![llength $changed]} {
+    global_route -start_incremental
+  }
+  set near [expr {round($::env(PATCH_NEAR_UM) * [$block getDbUnitsPerMicron])}]
+  set cluster [expr {round($::env(PATCH_CLUSTER_UM) * [$block getDbUnitsPerMicron])}]
+  set split {}
+  foreach name [dict keys $slow_signals] {
+    lappend split {*}[split_signal_net [$block findNet $name] $near $cluster]
+  }
+  puts $report "[llength $split] signal drivers added"
+  lappend changed {*}$split
+}
+
 if {[llength $changed]} {
   # Unchanged cells are locked while the moved and new ones are legalized.
   set names [lmap inst $changed { $inst getName }]

@@ -160,6 +160,14 @@ PATCH_ROUTE_ATTEMPTS = 4
 # (runs/r10_patch_trial.rst). A setting of its own, so that the global-route stage's stamp, which holds
 # the PATCH settings, does not change with it.
 LEAF_REROUTE     = 0
+# Signal nets with an input over LEAF_SIGNAL_SLEW (ps) at PATCH_CORNER on the routed database get a driver
+# for each group of loads far from theirs, and only the changed nets are routed again (flow/patch.tcl).
+# These settings, too, are named LEAF_ so that only the patch stage's stamp holds them.
+# The limit is sign-off's 320 ps less 12.5%: r24's worst such pin read 440.3 ps at TT, 439.7 at SS and
+# 459.1 at FF.
+LEAF_SIGNAL_SLEW    = 280
+LEAF_SIGNAL_BUFFER  = BUFx4
+LEAF_SIGNAL_REROUTE = 1
 
 # ECO
 ECO_CLOCK_SLEW   = 50
