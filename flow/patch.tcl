@@ -108,8 +108,8 @@ puts $report "[llength $changed] clock buffers moved or added"
 # LEAF_SIGNAL_SLEW at PATCH_CORNER has its loads grouped as the clock leaves' are, and every group whose
 # centre stands further than PATCH_NEAR_UM from the driver gets a driver of its own at that centre: a copy
 # of the driver on the same inputs where the driver is a buffer, so that no load gains a stage, and
-# otherwise a LEAF_SIGNAL_BUFFER in series. Nets with no such group are listed and left to the ECO's
-# flavour swaps. The new cells and their nets then take the leaf patch's way below: legalization with the
+# otherwise a LEAF_SIGNAL_BUFFER in series. A buffer whose loads all stand near it is split in two
+# instead; other drivers with no far group are listed and left to the ECO's flavour swaps. The new cells and their nets then take the leaf patch's way below: legalization with the
 # rest locked, and a route of only the nets that changed. Off with LEAF_SIGNAL_REROUTE = 0.
 proc slow_signal_nets {limit} {
   set found {}
@@ -157,6 +157,28 @@ proc split_signal_net {net near cluster} {
     lappend changed $cell
     puts $::report [format "  %s: %s for %d loads %.1f um from %s" [$net getName] $how [llength $group] \
       [um $gap] [$driver getName]]
+  }
+  # With every group near, a buffer with four loads or more gives the half of them further from it, along
+  # the longer side of their box, to a copy of itself at their centre, as the tree stage splits slow clock
+  # nets. In r24 a BUFx10 (SLVT) drove 100 loads within 11 um of it and sign-off read 321.1 ps of slew at
+  # FF (310.4 at TT).
+  set loads [loads_of $net]
+  if {![llength $changed] && [is_buffer $driver] && [llength $loads] >= 4} {
+    set xs [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $loads { lindex [[$iterm getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set origin [lindex [$driver getLocation] $axis]
+    set sorted [lsort -real -index 1 [lmap iterm $loads {
+      list $iterm [expr {abs([lindex [[$iterm getInst] getLocation] $axis] - $origin)}]
+    }]]
+    set far [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
+    set cell [copy_driver $driver $net $far slewpatch]
+    [[$cell findITerm Y] getNet] setSigType SIGNAL
+    lappend ::emptied [$net getName]
+    lappend changed $cell
+    puts $::report [format "  %s: copy %s of %s for the %d further of %d loads, all within %.1f um" \
+      [$net getName] [$cell getName] [[$driver getMaster] getName] [llength $far] [llength $loads] [um $near]]
   }
   if {![llength $changed]} {
     puts $::report "  [$net getName]: every group of loads within [um $near] um of [$driver getName], left"
