@@ -374,6 +374,22 @@ lists the slow pins, changes nothing and only extracts.
   ``7_patch_blocked.txt`` and stops, and make starts it again with those nets'
   wires taken off as well, up to four times.
 
+- Signal slew (``LEAF_SIGNAL_SLEW``, 280 ps at TT, sign-off's 320 ps less
+  12.5%). In ``r24`` a ``BUFx5``, already SLVT, drove 32 gate inputs 40 to
+  53 um west of it at 440 ps of slew; global route had passed the net within
+  its 30% margin, and the ECO had no faster flavour for it. Each signal net
+  with an input over the mark has its loads grouped as the clock leaves'
+  are, and every group further than 20 um from the driver gets a driver of
+  its own at its centre: a copy of the driver on the same inputs where that
+  is a buffer, so that no load gains a stage, and a ``BUFx4`` in series
+  otherwise. A buffer whose loads all stand near it gives the further half of
+  them, along the longer side of their box, to a copy of itself (``r24``:
+  ``net5110``, 100 loads within 11 um, 321.1 ps at FF). The new cells go the
+  leaf patch's way: legalized with the rest locked, and only the changed
+  nets routed again. On ``r24``'s routed database the rule adds copies for
+  ``net6542``, ``net6690`` and ``net5110`` and a buffer on ``_007750_``. The
+  settings are named ``LEAF_``, so that only this stage's stamp holds them.
+
 ECO
 ---
 

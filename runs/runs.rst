@@ -268,8 +268,30 @@ clocks and says little. Overflow and DRC come with routing.
      -
      - 99,970
      - 15,081
+   * - ``r24_clean_pass``
+     - ``26bb6a8`` to ``9324081`` (clean clone, eight threads)
+     - sign-off: ``SIGNOFF FAIL``, every timing item met, slew open on
+       ``net6542``
+     - +9.0 (SS, sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0
+     - 100,009
+     - 15,083
+   * - ``r24_clean_pass`` (``r26``)
+     - ``r21``'s tree, ``9324081`` with the gate delay rounded up where an
+       enable is short, a trial
+     - global route
+     - -17.3 (SS, global route, repaired)
+     - -248.9
+     - +12.7 (FF, global route)
+     - 0
+     -
+     - 100,164
+     - 15,098
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r21`` (``signoff run ... --record`` in its
+figures of the sign-off run of ``r24`` (``signoff run ... --record`` in its
 scratch clone, where the lock was not at hand and the lock check read not
 applicable).

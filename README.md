@@ -10,11 +10,11 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r21.png)
+![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r24.png)
 
-The picture is the routed layout of `r21`, the first routed layout of the
-frozen RTL; `runs/layout_r09.png` is the fifth pass's, and
-`runs/placement.png` shows that pass's placement by unit.
+The picture is the routed layout of `r24`; `runs/layout_r21.png` and
+`runs/layout_r09.png` are earlier passes', and `runs/placement.png` shows the
+fifth pass's placement by unit.
 
 **The design is not signed off.** The RTL is frozen at `b6fe0fb` with
 `NUM_COEF` at 12 (`runs/rtl_freeze.rst`). That commit changes one line of the
@@ -23,29 +23,22 @@ event aborting the RLS engine's own save read during its weight copy left the
 weight rings misaligned for the next update, and they now realign during the
 snoop as well. Bench, coverage and mutants pass on `b6fe0fb`.
 
-`r21` (`runs/r21_level_trial.rst`) laid out `b6fe0fb` with the flow of
-`3d4209e` on the committed flow's placement, routed it with no violation
-after seven iterations (`r14` and `r17`, stopped, still had 239 after ten
-iterations and 902 after four), and
-read `SIGNOFF FAIL` with 24 checks passed. Clock-pin slew (32.6 ps at TT
-against 60) and the port registers (42.4 ps against 50) are met, hold is
-met at every corner, and routing, DRC, LVS, IR drop, power, equivalence and
-both netlists' simulations pass. Two things miss: setup by 20.1 ps at SS on
-23 endpoints, the worst of them `evt_valid` paths into RLS engine registers
-that the tree clocks about 35 ps before the mean from which input budgets
-count, and slew on two pins of one 110 um net at 413.4 ps against 320. Since
-`r21`, the global route clocks such input-captured registers later, the ECO
-does the same by flavour on the routed database (on `r21`'s routes: -22.6 ps
-over 27 endpoints to -14.6 ps over 11), and the global-route repair buffers
-signal wires over 100 um. On `r21`'s tree with those settings (`r22c`)
-global route left two endpoints short: the enable of the RLS engine's clock
-gate from `core_rst` at -15.2 ps (as in `r21`'s global route; it met by
-1.1 ps at `r21`'s sign-off) and `evt_valid` into
-`u_cache.u_recall.select_lo[3]` at -5.3 ps. Those changes are not routed
-yet. `r21` ran in a scratch clone with its tree stage and global
-route at four threads, so `make signoff` from a clean checkout has not been
-run on this flow. The table's layout figures come from `r21` unless it says
-otherwise; the function figures from `b6fe0fb`.
+`r24` (`runs/r24_clean_pass.rst`) is the committed flow run from a clean
+clone with `make` at eight threads, its back end at `9324081` (later commits
+up to `6e0f7e5` change only notes; CI passed on `6e0f7e5`). It routed with
+no violation after five iterations and read `SIGNOFF FAIL` with 25 checks
+passed. Every timing item is met: setup +9.0 ps at SS, hold +22.9, +16.9
+and +9.8 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, port registers
+within 46.8 ps of the mean. The slack check failed only on its stale pending
+row, which is removed. One target misses: signal slew, 439.7 ps at SS
+(459.1 at FF) against 320 on the 32 loads of one net whose `BUFx5`, already
+SLVT, drives them 40 to 53 um away, with one other pin at 350.4 ps at SS and
+five at 321.1 ps at FF. Since `r24` the patch stage splits such nets on the
+routed database and routes only the changed nets again (`24ceb12`); that is
+not signed off yet. The table's layout figures come from `r24` unless it
+says otherwise; the function figures from `b6fe0fb`. `r24` ran the sign-off
+in its clone, where the lock is not at hand, so its lock check read not
+applicable.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
@@ -55,24 +48,24 @@ otherwise; the function figures from `b6fe0fb`.
 | bit-exact against the model | every run | 16 of 16 bench items pass on RTL (with `save_abort`) | `signoff run --only lock,design,bench,coverage,mutants` at `b6fe0fb` | met |
 | coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `b6fe0fb` | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `b6fe0fb` | met |
-| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r21` | met |
-| setup at SS, OCV 5% | no negative slack | -20.1 ps at SS (func, `evt_valid` into `u_rls.sel_a_pi`, 23 endpoints, -150.8 ps in all); +106.4 ps at TT, +173.9 ps at FF; shift +548.2 ps | sign-off `r21` | miss |
-| hold at SS, TT, FF | no negative slack | +20.0 ps at SS, +17.2 ps at TT, +10.0 ps at FF (func and shift) | sign-off `r21` | met |
+| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r24` | met |
+| setup at SS, OCV 5% | no negative slack | +9.0 ps at SS (func), +125.5 ps at TT, +183.8 ps at FF; shift +545.1 ps at SS (`r21`: -20.1 ps at SS) | sign-off `r24` | met |
+| hold at SS, TT, FF | no negative slack | +22.9 ps at SS, +16.9 ps at TT, +9.8 ps at FF (func and shift) | sign-off `r24` | met |
 | accumulate loops | close in one cycle at 1.0 GHz | +689.5 ps at SS, extracted | `make acc-loops` on `r21` | met |
-| clock-pin slew | 60 ps at TT | 32.6 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r21` | met |
-| port-register skew | 50 ps (sign-off) | 42.4 ps at FF, 40.4 ps at TT, 38.1 ps at SS | sign-off `r21` | met |
-| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 413.4 ps at SS on two pins of one net (`_086565_/A2`, `_087140_/B2`); capacitance and fanout clean | sign-off `r21` | miss |
+| clock-pin slew | 60 ps at TT | 33.2 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r24` | met |
+| port-register skew | 50 ps (sign-off) | 46.8 ps at SS, 45.9 ps at TT, 44.6 ps at FF | sign-off `r24` | met |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 439.7 ps at SS, 440.3 at TT, 459.1 at FF on the 32 loads of `net6542`; 33, 32 and 37 pins over in all; capacitance clean, no fanout limit set | sign-off `r24` | miss |
 | SLVT share | at most 28% of cells | 0.67% of 99,261 | `make slvt-share` on `r21` | met |
-| static IR drop | 3% per rail (block share 1.0%) | 0.457% of the supply (VDD), fed at the M7/M8 crossings | sign-off `r21` and `make ir-share` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.531% of the supply on VSS, 0.435% on VDD, fed at the M7/M8 crossings | sign-off `r24` | met |
 | idle to full-load power | at most 15% | 8.65% (1.690 against 19.543 mW, extracted, clock tree included) | `make power-ratio` on `r21` | met |
 | four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r21` | met |
 | scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r21` | met |
 | scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r21`, CI at `1d09eb7`), floorplan check | met |
-| size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 99,261 routed (83,998 from synthesis, locked limit 98,000) | `r21` | see the specification's size section |
-| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r21` | met |
-| routing | no violation, no open | 0 router violations, 0 of 100,124 signal nets open | sign-off `r21` | met |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r21` | met |
-| equivalence, crossings | pass | pass | sign-off `r21` | met |
+| size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 100,009 routed (83,998 from synthesis, locked limit 98,000; sign-off counts 78,920 without buffers and ties) | `r24` | see the specification's size section |
+| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r24` | met |
+| routing | no violation, no open | 0 router violations, 0 of 100,872 signal nets open | sign-off `r24` | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r24` | met |
+| equivalence, crossings | pass | pass | sign-off `r24` | met |
 | views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps) | `make check-views` on `r21` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
@@ -121,14 +114,15 @@ signoff` because the sign-off constraints set no clock-path slew limit; the
 sign-off clocks check holds clock pins to 60 ps at TT. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-The back end takes about three and a half hours at eight threads (`r09`):
-20 minutes to the clock tree, 29 minutes of global route and repair, and two
-and a half hours of detailed routing, whose router needs 36 GB, so only one
-routing run fits on this machine at a time. A whole sign-off run takes about
-25 minutes at `-j 8`, and the project's reports about 15 more. CI does not run the back
+The whole build took about four hours at eight threads (`r24`):
+13 minutes to placement, 17 for the tree stage, 39 for global route and
+repair, 2 hours 40 minutes of detailed routing, whose router needs 36 GB, so
+that only one routing run fits on this machine at a time, and 16 minutes for
+the patch, ECO and finish stages. The sign-off run then took 29 minutes at
+`-j 8`, and the project's reports about 15 more. CI does not run the back
 end.
 
-The test command is `make ci`; from an empty clone it took 1,237 s on 15 cores (CI on `1d09eb7`). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty clone it took 1,403 s on 15 cores (CI on `6e0f7e5`, beside a detailed route). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
