@@ -51,22 +51,22 @@ applicable.
 | netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r24` | met |
 | setup at SS, OCV 5% | no negative slack | +9.0 ps at SS (func), +125.5 ps at TT, +183.8 ps at FF; shift +545.1 ps at SS (`r21`: -20.1 ps at SS) | sign-off `r24` | met |
 | hold at SS, TT, FF | no negative slack | +22.9 ps at SS, +16.9 ps at TT, +9.8 ps at FF (func and shift) | sign-off `r24` | met |
-| accumulate loops | close in one cycle at 1.0 GHz | +689.5 ps at SS, extracted | `make acc-loops` on `r21` | met |
+| accumulate loops | close in one cycle at 1.0 GHz | +691.0 ps at SS, extracted | `make acc-loops` on `r24` | met |
 | clock-pin slew | 60 ps at TT | 33.2 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r24` | met |
 | port-register skew | 50 ps (sign-off) | 46.8 ps at SS, 45.9 ps at TT, 44.6 ps at FF | sign-off `r24` | met |
 | signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 439.7 ps at SS, 440.3 at TT, 459.1 at FF on the 32 loads of `net6542`; 33, 32 and 37 pins over in all; capacitance clean, no fanout limit set | sign-off `r24` | miss |
-| SLVT share | at most 28% of cells | 0.67% of 99,261 | `make slvt-share` on `r21` | met |
-| static IR drop | 3% per rail (block share 1.0%) | 0.531% of the supply on VSS, 0.435% on VDD, fed at the M7/M8 crossings | sign-off `r24` | met |
-| idle to full-load power | at most 15% | 8.65% (1.690 against 19.543 mW, extracted, clock tree included) | `make power-ratio` on `r21` | met |
-| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r21` | met |
-| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r21` | met |
-| scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r21`, CI at `1d09eb7`), floorplan check | met |
+| SLVT share | at most 28% of cells | 0.57% of 100,009 | `make slvt-share` on `r24` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.531% of the supply on VSS, 0.435% on VDD, fed at the M7/M8 crossings | sign-off `r24` and `make ir-share` | met |
+| idle to full-load power | at most 15% | 8.61% (1.688 against 19.598 mW, extracted, clock tree included) | `make power-ratio` on `r24` | met |
+| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r24` | met |
+| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r24` | met |
+| scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r24`), floorplan check | met |
 | size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 100,009 routed (83,998 from synthesis, locked limit 98,000; sign-off counts 78,920 without buffers and ties) | `r24` | see the specification's size section |
 | die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r24` | met |
 | routing | no violation, no open | 0 router violations, 0 of 100,872 signal nets open | sign-off `r24` | met |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r24` | met |
 | equivalence, crossings | pass | pass | sign-off `r24` | met |
-| views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps) | `make check-views` on `r21` | met |
+| views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps); not built for `r24` | `make check-views` on `r21` | met on `r21` |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
