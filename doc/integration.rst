@@ -4,8 +4,9 @@ FJORD-PIMC integration notes
 ``fjord_pimc`` is one flat hard block. The radio-unit top carries four
 instances, one per receive branch, and all four share one set of views. These
 notes give what the top needs to place, connect, power and time them. Every
-figure comes from the fifth pass (``r09``) unless another run is named, and
-the block is not yet signed off (see the last section). Timing through the
+figure comes from ``r24`` (``runs/r24_clean_pass.rst``), the committed flow
+from a clean clone, unless another run is named, and the block is not yet
+signed off (see the last section). Timing through the
 SRAMs rests on their typical-only models with a 10% derate, and their power
 is an assumed figure, so every figure that depends on them is an estimate.
 
@@ -45,8 +46,9 @@ ranges, that the supply pins are in the LEF alone, that the abstract has the
 layout's outline and pin shapes, and that every Liberty setup, hold and
 clock-to-output figure matches the block's own port path at that corner within
 5 ps, bit by bit. It does not read the GDS, the SPEF or the SDC views. On the
-views of ``r09`` it passes, with the worst arc 1.5 ps from the block's own
-path at SS and 1.4 ps at FF. On ``r08``'s views it failed: both Liberty
+views of ``r21`` it passes, with the worst arc 2.1 ps from the block's own
+path at SS and 1.9 ps at FF (``r09``: 1.5 and 1.4 ps); the views of ``r24``
+were not built. On ``r08``'s views it failed: both Liberty
 files carried ``VDD`` and ``VSS`` as signal inputs, and the clock-to-output
 tables counted the 5 fF port load twice (8.2 ps late at SS). ``make views``
 now removes the supply pins from the models and takes the load out of the
@@ -164,13 +166,15 @@ its nearest VDD feed point.
 
 The specification allows 3% static IR drop per rail. The drops of the two
 levels add, so the block takes 1.0% at the M7/M8 crossings and leaves 2.0% to
-the top's M8, M9 and bumps. In ``r09`` the block's worst drop was 0.718% of
-the supply, an estimate that rests on the macro figures below (``r08``, on
+the top's M8, M9 and bumps. In ``r24`` the block's worst drop was 0.531% of
+the supply on VSS and 0.435% on VDD (sign-off, fed at those crossings), an
+estimate that rests on the macro figures below (``r09``: 0.718%; ``r08``, on
 the earlier grid: 1.047% on VDD).
 
 For the top's IR analysis the macros are counted at these assumed figures,
-18.0 mW an instance. Sign-off put the whole instance at 39.0 mW in ``r09``
-(typical corner, workload activity, macros included at these figures).
+18.0 mW an instance. Sign-off put the whole instance at 39.4 mW in ``r24``
+(typical corner, workload activity, macros included at these figures;
+``r09``: 39.0 mW).
 
 .. list-table::
    :header-rows: 1
@@ -209,17 +213,19 @@ the spread.
      - registers after the pin, FF
      - mean at SS, TT, FF (sign-off)
    * - ``core_clk``
-     - 526.3 to 667.7 ps
-     - 299.3 to 423.8 ps
-     - 577.0, 428.4, 343.1 ps
+     - 573.4 to 687.8 ps
+     - 317.9 to 422.7 ps
+     - 633.8, 463.4, 365.5 ps
    * - ``ahb_hclk``
-     - 124.0 to 130.0 ps
-     - 73.5 to 76.9 ps
-     - 127.2, 93.9, 75.1 ps
+     - 130.1 to 138.5 ps
+     - 76.6 to 81.5 ps
+     - 134.0, 98.7, 78.7 ps
 
-The registers on the block's ports must lie within 50 ps of that mean (5% of
-the core period). In ``r09`` the worst was 48.6 ps (sign-off), from -48.6 to
-+30.4 ps about the mean at SS on the routed database before the ECO.
+The ranges are the flow's, on the routed and extracted database before the
+ECO; the means are sign-off's. The registers on the block's ports must lie
+within 50 ps of that mean (5% of the core period). In ``r24`` the worst was
+46.8 ps at SS (sign-off; 45.9 at TT, 44.6 at FF), from -36.7 to +46.9 ps
+about the mean at SS on the routed database before the ECO.
 
 Note that with ideal clocks OpenSTA takes the Liberty's clock tree delay off
 every arc of the instance ("macro clock tree delay"), as if the top's tree
@@ -302,8 +308,8 @@ Scan
 
 The block has ``SCAN_CORE_CHAINS`` chains on ``core_clk`` and
 ``SCAN_FABRIC_CHAINS`` on ``ahb_hclk``, and the fabric chain takes the highest
-index of ``scan_in`` and ``scan_out``. In ``r09`` that is twelve core chains
-of 1,371 and 1,372 flops and one fabric chain of 101 on ``scan_in[12]`` and
+index of ``scan_in`` and ``scan_out``. In ``r24`` that is twelve core chains
+of 1,369 to 1,373 flops and one fabric chain of 101 on ``scan_in[12]`` and
 ``scan_out[12]``. The build's scan chains report gives each chain's order,
 and ``make scan-flush`` each chain's polarity.
 
@@ -319,21 +325,23 @@ and ``make scan-flush`` each chain's polarity.
 What is not signed off
 ----------------------
 
-``r09`` passed 25 sign-off checks and missed these, so the views come from a
-layout that is not signed off:
+``r24`` passed 25 sign-off checks, every timing item among them, and missed
+one target, so the views would come from a layout that is not signed off:
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - limit
-     - ``r09``
-   * - hold at SS, 5% OCV
-     - no negative slack
-     - -0.06 ps on one path, ``scan_in[3]`` into ``u_csnap.wdata_q[3]``
-   * - clock-pin slew
-     - 60 ps at TT
-     - 131.6 ps on 36 SRAM read-data registers
+     - ``r24``
+   * - signal slew
+     - 320 ps at every corner
+     - 439.7 ps at SS, 440.3 at TT and 459.1 at FF on the 32 loads of one
+       net (``net6542``); 33, 32 and 37 pins over in all
    * - size
      - about 49,000 placed cells (an estimate)
-     - 97,123 routed
+     - 100,009 routed
+
+The pin spans above and the input and output margins in the views section
+come from ``r09``'s and ``r21``'s views. The floorplan script and the ports
+have not changed since ``r09``; the margins were not measured on ``r24``.
