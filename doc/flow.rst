@@ -387,8 +387,12 @@ lists the slow pins, changes nothing and only extracts.
   ``net5110``, 100 loads within 11 um, 321.1 ps at FF). The new cells go the
   leaf patch's way: legalized with the rest locked, and only the changed
   nets routed again. On ``r24``'s routed database the rule adds copies for
-  ``net6542``, ``net6690`` and ``net5110`` and a buffer on ``_007750_``. The
-  settings are named ``LEAF_``, so that only this stage's stamp holds them.
+  ``net6542``, ``net6690`` and ``net5110`` and a buffer on ``_007750_``, but
+  their route walked the whole die as the leaf patch's did (2,503 violations
+  at 90% of the first iteration after 34 minutes, then ``DRT-1231``), so the
+  route is off (``LEAF_SIGNAL_REROUTE = 0``) and the stage lists the slow
+  nets only. The settings are named ``LEAF_``, so that only this stage's
+  stamp holds them.
 
 ECO
 ---

@@ -167,7 +167,11 @@ LEAF_REROUTE     = 0
 # 459.1 at FF.
 LEAF_SIGNAL_SLEW    = 280
 LEAF_SIGNAL_BUFFER  = BUFx4
-LEAF_SIGNAL_REROUTE = 1
+# Off: on r24's routed database the route of the split nets walked the whole die, stood at 2,503
+# violations at 90% of its first iteration after 34 minutes, and stopped on a pin without access
+# (DRT-1231) of an untouched net; its second attempt was stopped (runs/r24_clean_pass.rst). With it
+# off, the stage lists the slow nets and changes nothing, as in r24.
+LEAF_SIGNAL_REROUTE = 0
 
 # ECO
 ECO_CLOCK_SLEW   = 50

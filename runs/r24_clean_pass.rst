@@ -97,7 +97,22 @@ series, and a buffer whose loads all stand near it gives the further half
 of them to a copy of itself. Only the changed nets are routed again. On
 ``r24``'s routed database that makes copies for ``net6542`` (32 loads),
 ``net6690`` (35) and ``net5110`` (50 of 100) and puts a buffer on
-``_007750_``.
+``_007750_``; that route did not finish (below).
+
+The split, routed on ``r24``
+----------------------------
+
+``make patch eco`` at ``24ceb12`` on ``r24``'s routed database (12:24)
+added the four drivers above and took the wires off 11 nets. The router's
+first iteration still walked the whole die, as in ``r10``: it stood at 2,503
+violations at 90% after 34 minutes and then stopped on ``DRT-1231``, a pin
+without access point (``u_output.high_carry[1][12]/SE``) on the untouched
+scan-enable net. The stage's second attempt, with that net's wires off too,
+started at 13:10 and was stopped at 13:24 in its first iteration, since the
+session could not wait for a route of two hours or more. The split is
+therefore off (``LEAF_SIGNAL_REROUTE = 0``): the stage lists the slow nets
+and changes nothing, and the committed flow builds ``r24``'s layout. The
+slew miss stays open.
 
 Weaknesses seen in this run
 ---------------------------

@@ -33,9 +33,10 @@ within 46.8 ps of the mean. The slack check failed only on its stale pending
 row, which is removed. One target misses: signal slew, 439.7 ps at SS
 (459.1 at FF) against 320 on the 32 loads of one net whose `BUFx5`, already
 SLVT, drives them 40 to 53 um away, with one other pin at 350.4 ps at SS and
-five at 321.1 ps at FF. Since `r24` the patch stage splits such nets on the
-routed database and routes only the changed nets again (`24ceb12`); that is
-not signed off yet. The table's layout figures come from `r24` unless it
+five at 321.1 ps at FF. The patch stage can split such nets on the routed
+database and route only the changed nets again (`24ceb12`), but on `r24`
+that route walked the whole die and did not finish in the session, so it is
+off and the miss stays open. The table's layout figures come from `r24` unless it
 says otherwise; the function figures from `b6fe0fb`. `r24` ran the sign-off
 in its clone, where the lock is not at hand, so its lock check read not
 applicable.
