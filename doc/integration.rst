@@ -46,9 +46,8 @@ ranges, that the supply pins are in the LEF alone, that the abstract has the
 layout's outline and pin shapes, and that every Liberty setup, hold and
 clock-to-output figure matches the block's own port path at that corner within
 5 ps, bit by bit. It does not read the GDS, the SPEF or the SDC views. On the
-views of ``r21`` it passes, with the worst arc 2.1 ps from the block's own
-path at SS and 1.9 ps at FF (``r09``: 1.5 and 1.4 ps); the views of ``r24``
-were not built. On ``r08``'s views it failed: both Liberty
+views of ``r24`` it passes, with the worst arc 2.1 ps from the block's own
+path at SS and 1.9 ps at FF (``r09``: 1.5 and 1.4 ps). On ``r08``'s views it failed: both Liberty
 files carried ``VDD`` and ``VSS`` as signal inputs, and the clock-to-output
 tables counted the 5 fF port load twice (8.2 ps late at SS). ``make views``
 now removes the supply pins from the models and takes the load out of the
@@ -57,7 +56,7 @@ parasitics before it writes them.
 The Liberty models carry no on-chip variation, and they give one, the latest,
 clock-to-output figure. Against the block's own paths with the sign-off's 5%
 derates (and the views' ideal drivers), ``make check-views`` measured on
-``r09``:
+``r24``:
 
 .. list-table::
    :header-rows: 1
@@ -66,20 +65,20 @@ derates (and the views' ideal drivers), ``make check-views`` measured on
      - SS
      - FF
    * - input setup
-     - 44.4 ps (``evt_valid``)
-     - 29.1 ps
+     - 52.3 ps (``ref_b_valid``)
+     - 31.2 ps
    * - input hold
-     - 39.5 ps (``scan_in[0]``)
-     - 24.1 ps
+     - 45.9 ps (``ref_b_data[17]``)
+     - 26.3 ps
    * - latest clock to output
-     - 39.1 ps (``evt_done``)
-     - 23.0 ps
+     - 46.3 ps (``evt_done``)
+     - 27.0 ps
    * - earliest clock to output, below the Liberty's figure
-     - 83.6 ps (``ahb_hresp``)
-     - 42.7 ps
+     - 94.5 ps (``ahb_hresp``)
+     - 47.3 ps
 
 The top's own 5% derate on cell delays adds about as much to the
-clock-to-output arcs (37 ps on 740 ps at SS). It does not reach the input
+clock-to-output arcs (about 37 ps on 740 ps at SS, read on ``r09``). It does not reach the input
 constraints, which are check arcs. We therefore ask the top to keep the input
 setup and hold amounts above as margin on the paths into each instance, and
 the earliest-output amount as hold margin at the registers that capture the
@@ -342,6 +341,6 @@ one target, so the views would come from a layout that is not signed off:
      - about 49,000 placed cells (an estimate)
      - 100,009 routed
 
-The pin spans above and the input and output margins in the views section
-come from ``r09``'s and ``r21``'s views. The floorplan script and the ports
-have not changed since ``r09``; the margins were not measured on ``r24``.
+The pin spans above come from ``r09``'s views; the floorplan script and the
+ports have not changed since, and ``make check-views`` found the same pins
+on each edge of ``r24``'s LEF.

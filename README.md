@@ -37,9 +37,14 @@ five at 321.1 ps at FF. The patch stage can split such nets on the routed
 database and route only the changed nets again (`24ceb12`), but on `r24`
 that route walked the whole die and did not finish in the session, so it is
 off and the miss stays open. The table's layout figures come from `r24` unless it
-says otherwise; the function figures from `b6fe0fb`. `r24` ran the sign-off
-in its clone, where the lock is not at hand, so its lock check read not
-applicable.
+says otherwise; the function figures from `b6fe0fb`. `r24` ran the recorded
+sign-off in its clone, where the lock is not at hand, so its lock check read
+not applicable; the release run (`signoff run --release` on the same build
+from the project's checkout, `runs/release.rst`) compared the lock and the
+recorded figures and read `SIGNOFF FAIL` with 28 checks passed and only
+electrical failed. The views are built from `r24` and read back
+(`make check-views`), and exit criteria A and B are met; C is not, since
+the block is not signed off, so there is no release 1.0.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
@@ -67,7 +72,7 @@ applicable.
 | routing | no violation, no open | 0 router violations, 0 of 100,872 signal nets open | sign-off `r24` | met |
 | DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r24` | met |
 | equivalence, crossings | pass | pass | sign-off `r24` | met |
-| views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps); not built for `r24` | `make check-views` on `r21` | met on `r21` |
+| views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps) | `make views` and `make check-views` on `r24` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
