@@ -90,7 +90,12 @@ Sign-off
   mutants and the rest.
 
 Global route had passed ``net6542`` within its 30% slew margin, and its
-driver had no faster flavour for the ECO. The patch stage now splits such
+driver had no faster flavour for the ECO. Read on the final database with
+the extracted parasitics at SS, the net carries 26.2 fF of wire and 16.5 to
+23.3 fF of pins; the ``BUFx5``'s own output slew is 86.0 ps, so most of the
+440 ps builds up along the wire to the far loads, and one of them, an
+``OR2x2``, takes 220.9 ps on the worst path through it (which still meets
+setup). Why global route estimated it so much better was not traced. The patch stage now splits such
 nets on the routed database (``24ceb12``): each group of loads further than
 20 um from its driver gets a copy of the driver (a buffer) or a ``BUFx4`` in
 series, and a buffer whose loads all stand near it gives the further half
