@@ -20,9 +20,10 @@ scratch folder, built with ``make`` at eight threads throughout:
   project's reports.
 
 Commits after ``9324081`` up to ``6e0f7e5`` change only notes, so the
-layout is the one that a clean checkout of ``6e0f7e5`` builds. CI
-(``.ci/run`` from an empty clone, empty ``HOME``) passed on ``6e0f7e5`` in
-1,403 s.
+layout is the one that a clean checkout of ``6e0f7e5`` builds; later ones
+add the patch stage's signal split, off by default (below). CI (``.ci/run``
+from an empty clone, empty ``HOME``) passed on ``6e0f7e5`` in 1,403 s and on
+``adc8d8a`` in 1,288 s.
 
 Global route
 ------------

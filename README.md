@@ -25,7 +25,8 @@ snoop as well. Bench, coverage and mutants pass on `b6fe0fb`.
 
 `r24` (`runs/r24_clean_pass.rst`) is the committed flow run from a clean
 clone with `make` at eight threads, its back end at `9324081` (later commits
-up to `6e0f7e5` change only notes; CI passed on `6e0f7e5`). It routed with
+change notes, records and the patch stage's rule, which is off by default;
+CI passed on `6e0f7e5` and on `adc8d8a`). It routed with
 no violation after five iterations and read `SIGNOFF FAIL` with 25 checks
 passed. Every timing item is met: setup +9.0 ps at SS, hold +22.9, +16.9
 and +9.8 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, port registers
@@ -128,7 +129,7 @@ the patch, ECO and finish stages. The sign-off run then took 29 minutes at
 `-j 8`, and the project's reports about 15 more. CI does not run the back
 end.
 
-The test command is `make ci`; from an empty clone it took 1,403 s on 15 cores (CI on `6e0f7e5`, beside a detailed route). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty clone it took 1,288 s on 15 cores (CI on `adc8d8a`; later commits change only notes and records). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
