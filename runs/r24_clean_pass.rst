@@ -117,8 +117,8 @@ scan-enable net. The stage's second attempt, with that net's wires off too,
 started at 13:10 and was stopped at 13:24 in its first iteration, since the
 session could not wait for a route of two hours or more. The split is
 therefore off (``LEAF_SIGNAL_REROUTE = 0``): the stage lists the slow nets
-and changes nothing, and the committed flow builds ``r24``'s layout. The
-slew miss stays open.
+and changes nothing, so the committed flow should build ``r24``'s layout
+(read from the scripts; not rebuilt). The slew miss stays open.
 
 Weaknesses seen in this run
 ---------------------------

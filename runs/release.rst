@@ -5,7 +5,9 @@ The hand-off views come from ``r24`` (``runs/r24_clean_pass.rst``): the RTL
 of ``b6fe0fb`` (``NUM_COEF`` 12), the committed flow built from a clean clone
 with ``make`` at eight threads, its back end at ``9324081``. Commits after
 it change notes and the patch stage, whose new rule is off by default
-(``LEAF_SIGNAL_REROUTE = 0``), so a clean checkout builds the same layout.
+(``LEAF_SIGNAL_REROUTE = 0``): with it off the stage only lists the slow
+nets, so a clean checkout should build the same layout; that was read from
+the scripts, not rebuilt.
 The block is not signed off, so this is not release 1.0.
 
 Views
