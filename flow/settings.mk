@@ -167,11 +167,12 @@ LEAF_REROUTE     = 0
 # 459.1 at FF.
 LEAF_SIGNAL_SLEW    = 280
 LEAF_SIGNAL_BUFFER  = BUFx4
-# Off: on r24's routed database the route of the split nets walked the whole die, stood at 2,503
-# violations at 90% of its first iteration after 34 minutes, and stopped on a pin without access
-# (DRT-1231) of an untouched net; its second attempt was stopped (runs/r24_clean_pass.rst). With it
-# off, the stage lists the slow nets and changes nothing, as in r24.
-LEAF_SIGNAL_REROUTE = 0
+# On r24's routed database the route of the split nets walked the whole die, stood at 2,503 violations
+# at 90% of its first iteration after 34 minutes, and stopped on a pin without access (DRT-1231) of an
+# untouched net; the stage's next attempt takes that net's wires off as well (7_patch_blocked.txt). The
+# route costs about as much as one pass of the detailed router, and it is the one fix that reads the
+# extracted slews: r24's three slow nets read 2.5 times their placement estimate (runs/r27_patch.rst).
+LEAF_SIGNAL_REROUTE = 1
 
 # ECO
 ECO_CLOCK_SLEW   = 50
