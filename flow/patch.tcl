@@ -258,11 +258,26 @@ if {[llength $changed]} {
   elapsed {placement}
   global_route -end_incremental -congestion_report_file $reports/patch_congestion.rpt
 
+  # With LEAF_ROUTE_ALL = 1 every wire is taken off and the router starts again from the global routes,
+  # as the route stage does. On r24's database, with the other wires kept, the router still walked the
+  # whole die: 2,928 violations after its first iteration and 2,731 after its second, in 26 and 25
+  # minutes, then a stop on a pin without access (DRT-1231) of an untouched scan net, a different one at
+  # each attempt (runs/r27_patch.rst). From the guides alone the route stage converged on this block.
+  if {$::env(LEAF_ROUTE_ALL)} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    puts $report "LEAF_ROUTE_ALL: the wires of $destroyed more nets taken off, all routed from the global routes"
+  }
+
   # The router can stop on a pin of an untouched net that finds no access point among the wires around it
   # (DRT-1231), ten minutes in. A second call in the same session then routed the whole block again, with
   # the violations of a first route. Such pins are kept in 7_patch_blocked.txt instead, and the stage's
   # next session takes their nets' wires off together with the patched ones.
-  if {[catch {detailed_route -output_drc $reports/patch_drc.rpt -verbose 1} message]} {
+  if {[catch {detailed_route -output_drc $reports/patch_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} {
     set file [open $::env(LOG)]
     set pins [regexp -all -inline -line {DRT-1231\] Pin \S+ does not have access point} [read $file]]
     close $file

@@ -173,6 +173,9 @@ LEAF_SIGNAL_BUFFER  = BUFx4
 # route costs about as much as one pass of the detailed router, and it is the one fix that reads the
 # extracted slews: r24's three slow nets read 2.5 times their placement estimate (runs/r27_patch.rst).
 LEAF_SIGNAL_REROUTE = 1
+# With the other wires kept the route did not converge on r24 (2,928 then 2,731 violations, then DRT-1231
+# on another untouched pin), so every wire is taken off and the block routed again from the guides.
+LEAF_ROUTE_ALL      = 1
 
 # ECO
 ECO_CLOCK_SLEW   = 50
