@@ -387,12 +387,26 @@ lists the slow pins, changes nothing and only extracts.
   ``net5110``, 100 loads within 11 um, 321.1 ps at FF). The new cells go the
   leaf patch's way: legalized with the rest locked, and only the changed
   nets routed again. On ``r24``'s routed database the rule adds copies for
-  ``net6542``, ``net6690`` and ``net5110`` and a buffer on ``_007750_``, but
-  their route walked the whole die as the leaf patch's did (2,503 violations
-  at 90% of the first iteration after 34 minutes, then ``DRT-1231``), so the
-  route is off (``LEAF_SIGNAL_REROUTE = 0``) and the stage lists the slow
-  nets only. The settings are named ``LEAF_``, so that only this stage's
-  stamp holds them.
+  ``net6542``, ``net6690`` and ``net5110`` and a buffer on ``_007750_``.
+  With the other wires kept, their route walked the whole die as the leaf
+  patch's did: 2,503 violations at 90% of the first iteration, then
+  ``DRT-1231``; at the next try 2,928 and 2,731 violations after two
+  iterations of 26 minutes, then ``DRT-1231`` on another untouched scan pin
+  (``r27``, ``runs/r27_patch.rst``). So, with ``LEAF_ROUTE_ALL = 1``, every
+  wire is taken off after the split and the block is routed again from the
+  global routes, as the route stage routes it: a second detailed route,
+  which on ``r27`` took 1 h 52 min and ended its eighth iteration with no
+  violation (33,897 after the first, 129 after the fourth). The settings are
+  named ``LEAF_``, so that only this stage's stamp holds them.
+- The split is made on the routed database because that is where the
+  slews that sign-off reads are known. On ``r24``'s final database the three
+  slow nets read 2.5 to 2.6 times their placement-estimated slew at SS;
+  among the twelve slowest nets of 12 loads or more the ratio ran from 1.5
+  to 2.6 and did not follow the estimate (``net6477``: 103 ps estimated,
+  257 ps extracted; ``runs/r27/estimate_vs_extracted.txt``). To bring the
+  three under 320 ps at global route, the estimates would have to be held
+  under about 120 ps (320 / 2.62), a margin of 62% on every net; how many
+  nets that would buffer was not counted.
 
 ECO
 ---

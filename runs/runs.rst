@@ -290,8 +290,29 @@ clocks and says little. Overflow and DRC come with routing.
      -
      - 100,164
      - 15,098
+   * - ``r27_patch`` (first try)
+     - ``820e212`` on ``r24``'s routed database
+     - patch stage: the split nets routed with the other wires kept,
+       stopped (2,731 violations after two iterations, then ``DRT-1231``)
+     -
+     -
+     -
+     -
+     - 2,731
+     -
+     -
+   * - ``r27_patch``
+     - ``9e734c8`` and ``1225558`` in ``r24``'s clone, from the patch stage
+     - sign-off: ``SIGNOFF PASS`` (27 checks; the release run 29)
+     - +5.6 (SS, sign-off)
+     - 0
+     - +9.3 (FF, sign-off)
+     - 0
+     - 0
+     - 100,013
+     - 15,084
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r24`` (``signoff run ... --record`` in its
+figures of the sign-off run of ``r27`` (``signoff run ... --record`` in its
 scratch clone, where the lock was not at hand and the lock check read not
-applicable).
+applicable); the release run compared them with the lock at hand.

@@ -10,42 +10,48 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r24.png)
+![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r27.png)
 
-The picture is the routed layout of `r24`; `runs/layout_r21.png` and
-`runs/layout_r09.png` are earlier passes', and `runs/placement.png` shows the
-fifth pass's placement by unit.
+The picture is the routed layout of `r27`; `runs/layout_r24.png`,
+`runs/layout_r21.png` and `runs/layout_r09.png` are earlier passes', and
+`runs/placement.png` shows the fifth pass's placement by unit.
 
-**The design is not signed off.** The RTL is frozen at `b6fe0fb` with
-`NUM_COEF` at 12 (`runs/rtl_freeze.rst`). That commit changes one line of the
-earlier freeze at `d10e95b`: a new bench run, `save_abort`, found that an
-event aborting the RLS engine's own save read during its weight copy left the
-weight rings misaligned for the next update, and they now realign during the
-snoop as well. Bench, coverage and mutants pass on `b6fe0fb`.
+**The block is signed off: `SIGNOFF PASS` on `r27`, and every project report
+passes.** The RTL is frozen at `b6fe0fb` with `NUM_COEF` at 12
+(`runs/rtl_freeze.rst`). That commit changes one line of the earlier freeze
+at `d10e95b`: a new bench run, `save_abort`, found that an event aborting
+the RLS engine's own save read during its weight copy left the weight rings
+misaligned for the next update, and they now realign during the snoop as
+well. Bench, coverage and mutants pass on `b6fe0fb`.
 
-`r24` (`runs/r24_clean_pass.rst`) is the committed flow run from a clean
-clone with `make` at eight threads, its back end at `9324081` (later commits
-change notes, records and the patch stage's rule, which is off by default;
-CI passed on `6e0f7e5` and on `adc8d8a`). It routed with
-no violation after five iterations and read `SIGNOFF FAIL` with 25 checks
-passed. Every timing item is met: setup +9.0 ps at SS, hold +22.9, +16.9
-and +9.8 ps at SS, TT and FF, clock-pin slew 33.2 ps at TT, port registers
-within 46.8 ps of the mean. The slack check failed only on its stale pending
-row, which is removed. One target misses: signal slew, 439.7 ps at SS
-(459.1 at FF) against 320 on the 32 loads of one net whose `BUFx5`, already
-SLVT, drives them 40 to 53 um away, with one other pin at 350.4 ps at SS and
-five at 321.1 ps at FF. The patch stage can split such nets on the routed
-database and route only the changed nets again (`24ceb12`), but on `r24`
-that route walked the whole die and did not finish in the session, so it is
-off and the miss stays open. The table's layout figures come from `r24` unless it
-says otherwise; the function figures from `b6fe0fb`. `r24` ran the recorded
-sign-off in its clone, where the lock is not at hand, so its lock check read
-not applicable; the release run (`signoff run --release` on the same build
-from the project's checkout, `runs/release.rst`) compared the lock and the
-recorded figures and read `SIGNOFF FAIL` with 28 checks passed and only
-electrical failed. The views are built from `r24` and read back
-(`make check-views`), and exit criteria A and B are met; C is not, since
-the block is not signed off, so there is no release 1.0.
+`r27` (`runs/r27_patch.rst`) is `r24`'s clean clone (`runs/r24_clean_pass.rst`)
+brought to `1225558`, where `make signoff SIGNOFF_ARGS=--record` ran again
+from the patch stage on: the stamps of the earlier stages, which `r24` had
+built there at eight threads, were unchanged. `r24` had met every timing item
+and missed signal slew on three nets, whose extracted slew read 2.5 times
+their placement estimate. The patch stage now splits such nets on the routed
+database (a driver for each far group of loads) and routes the block again
+from the global routes (`LEAF_ROUTE_ALL`, 1 h 52 min), since a route of only
+the changed nets did not converge. Sign-off read `SIGNOFF PASS` with 27
+checks passed: setup +5.6 ps at SS, hold +23.1, +17.1 and +9.3 ps at SS, TT
+and FF, clock-pin slew 32.3 ps at TT, port registers within 45.5 ps of the
+mean, worst signal slew 303.9 ps at SS against 320. No pending row is left.
+That a clean checkout of `1225558` builds the same layout follows from the
+stamps and from `r24`'s repeat of `r21`'s placement, and was not rebuilt.
+`r27` ran the recorded sign-off in its clone, where the lock is not at hand,
+so its lock check read not applicable; the release run (`signoff run
+--release` on the same build from the project's checkout,
+`runs/release.rst`) compared the lock and the recorded figures. The table's
+layout figures come from `r27` unless it says otherwise; the function
+figures from `b6fe0fb`. Release 1.0 (`runs/release.rst`) hands over `r27`'s
+views; exit criteria A, B and C are met.
+
+Open: a whole build from an empty checkout of the release commit was not
+run (`r27` kept `r24`'s stages up to detailed route by their stamps); the
+SRAM views are typical-only with a 10% derate and assumed power, so figures
+through them are estimates; the block has about twice the requirements'
+estimated cell count (the specification's size section); the worst signal
+slew is 16 ps inside its limit and the port registers 4.5 ps inside theirs.
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
@@ -55,25 +61,25 @@ the block is not signed off, so there is no release 1.0.
 | bit-exact against the model | every run | 16 of 16 bench items pass on RTL (with `save_abort`) | `signoff run --only lock,design,bench,coverage,mutants` at `b6fe0fb` | met |
 | coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `b6fe0fb` | met |
 | mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `b6fe0fb` | met |
-| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r24` | met |
-| setup at SS, OCV 5% | no negative slack | +9.0 ps at SS (func), +125.5 ps at TT, +183.8 ps at FF; shift +545.1 ps at SS (`r21`: -20.1 ps at SS) | sign-off `r24` | met |
-| hold at SS, TT, FF | no negative slack | +22.9 ps at SS, +16.9 ps at TT, +9.8 ps at FF (func and shift) | sign-off `r24` | met |
-| accumulate loops | close in one cycle at 1.0 GHz | +691.0 ps at SS, extracted | `make acc-loops` on `r24` | met |
-| clock-pin slew | 60 ps at TT | 33.2 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r24` | met |
-| port-register skew | 50 ps (sign-off) | 46.8 ps at SS, 45.9 ps at TT, 44.6 ps at FF | sign-off `r24` | met |
-| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 439.7 ps at SS, 440.3 at TT, 459.1 at FF on the 32 loads of `net6542`; 33, 32 and 37 pins over in all; capacitance clean, no fanout limit set | sign-off `r24` | miss |
-| SLVT share | at most 28% of cells | 0.57% of 100,009 | `make slvt-share` on `r24` | met |
-| static IR drop | 3% per rail (block share 1.0%) | 0.531% of the supply on VSS, 0.435% on VDD, fed at the M7/M8 crossings | sign-off `r24` and `make ir-share` | met |
-| idle to full-load power | at most 15% | 8.61% (1.688 against 19.598 mW, extracted, clock tree included) | `make power-ratio` on `r24` | met |
-| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r24` | met |
-| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r24` | met |
-| scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r24`), floorplan check | met |
-| size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 100,009 routed (83,998 from synthesis, locked limit 98,000; sign-off counts 78,920 without buffers and ties) | `r24` | see the specification's size section |
-| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r24` | met |
-| routing | no violation, no open | 0 router violations, 0 of 100,872 signal nets open | sign-off `r24` | met |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r24` | met |
-| equivalence, crossings | pass | pass | sign-off `r24` | met |
-| views read back | LEF, Liberty and netlist agree with the block | within 2.1 ps at SS and 1.9 ps at FF (limit 5 ps) | `make views` and `make check-views` on `r24` | met |
+| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r27` | met |
+| setup at SS, OCV 5% | no negative slack | +5.6 ps at SS (func), +125.8 ps at TT, +184.9 ps at FF; shift +542.8 ps at SS (`r24`: +9.0 ps at SS) | sign-off `r27` | met |
+| hold at SS, TT, FF | no negative slack | +23.1 ps at SS, +17.1 ps at TT, +9.3 ps at FF (func and shift) | sign-off `r27` | met |
+| accumulate loops | close in one cycle at 1.0 GHz | +689.3 ps at SS, extracted | `make acc-loops` on `r27` | met |
+| clock-pin slew | 60 ps at TT | 32.3 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r27` | met |
+| port-register skew | 50 ps (sign-off) | 45.5 ps at SS, 44.8 ps at TT, 44.1 ps at FF | sign-off `r27` | met |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 303.9 ps at SS, 275.3 at TT, 276.7 at FF, none over (`r24`: 439.7 ps at SS on `net6542`); load 18.4 fF of 23.04 at FF; no fanout limit set | sign-off `r27` | met |
+| SLVT share | at most 28% of cells | 0.56% of 100,013 | `make slvt-share` on `r27` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.538% of the supply on VSS, 0.440% on VDD, fed at the M7/M8 crossings | sign-off `r27` and `make ir-share` | met |
+| idle to full-load power | at most 15% | 8.61% (1.688 against 19.593 mW, extracted, clock tree included) | `make power-ratio` on `r27` | met |
+| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r27` | met |
+| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r27` | met |
+| scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r24`, which `r27` keeps), floorplan check | met |
+| size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 100,013 routed (83,998 from synthesis, locked limit 98,000; sign-off counts 78,920 without buffers and ties) | `r24` (tree stage), `r27` (routed) | see the specification's size section |
+| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r27` | met |
+| routing | no violation, no open | 0 router violations, 0 of 100,876 signal nets open | sign-off `r27` | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r27` | met |
+| equivalence, crossings | pass | pass | sign-off `r27` | met |
+| views read back | LEF, Liberty and netlist agree with the block | within 2.2 ps at SS and 1.9 ps at FF (limit 5 ps) | `make views` and `make check-views` on `r27` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
@@ -105,7 +111,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-tests |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits, later clocks for registers that input paths reach short of slack, clock-gate placement and enable launch, and repair; detailed route and extraction; slow clock leaves and slow signal nets listed on the routed database (their split and route are off by default); the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
+| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits, later clocks for registers that input paths reach short of slack, clock-gate placement and enable launch, and repair; detailed route and extraction; on the routed database, slow clock leaves listed (their split is off by default) and slow signal nets split, then the whole block routed again from the global routes; the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
 | `make views` | GDS, LEF, Liberty (SS and FF, one corner a session), netlist, SPEF and SDC for the top |
 | `make check-views` | reads the LEF, each Liberty and the netlist back as the top does and compares them with the block |
 | `make signoff` | every stage from a clean build, the whole sign-off run, then the project's reports |
@@ -121,13 +127,14 @@ signoff` because the sign-off constraints set no clock-path slew limit; the
 sign-off clocks check holds clock pins to 60 ps at TT. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-The whole build took about four hours at eight threads (`r24`):
+The whole build takes about six hours at eight threads (`r24` and `r27`):
 13 minutes to placement, 17 for the tree stage, 39 for global route and
 repair, 2 hours 40 minutes of detailed routing, whose router needs 36 GB, so
-that only one routing run fits on this machine at a time, and 16 minutes for
-the patch, ECO and finish stages. The sign-off run then took 29 minutes at
-`-j 8`, and the project's reports about 15 more. CI does not run the back
-end.
+that only one routing run fits on this machine at a time, then the patch
+stage, which routes the block again after splitting slow signal nets (1 hour
+56 minutes in `r27`), and about 10 minutes for the ECO and finish stages.
+The sign-off run then took about 21 minutes at `-j 8`, and the project's
+reports about 15 more. CI does not run the back end.
 
 The test command is `make ci`; from an empty clone it took 1,288 s on 15 cores (CI on `adc8d8a`; later commits change only notes and records). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
