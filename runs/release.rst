@@ -54,7 +54,21 @@ Exit criteria
 Release run
 -----------
 
-RELEASE_RUN_TEXT
+``signoff run signoff/fjord_pimc.toml -j 6 --release`` on ``r27``'s build,
+from the project's checkout at ``624687d`` (the release commit) with its
+own output folder, 18:53 to 19:19, reads (``runs/r27/release_console.txt``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fjord_pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Here the lock was compared and passed, and the recorded figures of
+``runs/signoff.csv`` matched the build. No pending row is left. CI
+(``.ci/run`` from an empty clone, empty ``HOME``) passed on ``624687d`` in
+895 s.
 
 What the release does not cover is listed in ``doc/integration.rst`` (What
 is not signed off): the SRAMs' typical-only models and assumed power, the

@@ -44,7 +44,9 @@ so its lock check read not applicable; the release run (`signoff run
 `runs/release.rst`) compared the lock and the recorded figures. The table's
 layout figures come from `r27` unless it says otherwise; the function
 figures from `b6fe0fb`. Release 1.0 (`runs/release.rst`) hands over `r27`'s
-views; exit criteria A, B and C are met.
+views; exit criteria A, B and C are met. The release commit is `624687d`: the
+release run there (`signoff run --release`, lock compared) read `SIGNOFF PASS`
+with 29 checks passed, and CI passed on it.
 
 Open: a whole build from an empty checkout of the release commit was not
 run (`r27` kept `r24`'s stages up to detailed route by their stamps); the
@@ -136,7 +138,7 @@ stage, which routes the block again after splitting slow signal nets (1 hour
 The sign-off run then took about 21 minutes at `-j 8`, and the project's
 reports about 15 more. CI does not run the back end.
 
-The test command is `make ci`; from an empty clone it took 1,288 s on 15 cores (CI on `adc8d8a`; later commits change only notes and records). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty clone it took 895 s on 15 cores (CI on `624687d`, the release commit; later commits change only records). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
