@@ -7,8 +7,8 @@ set db [ord::get_db]
 # SCAN FLOPS
 # Every DFFHQN becomes the SDFH of its drive and flavour under the same name, with the same D, CLK and
 # QN, so that the netlist's function holds while the scan enable is low. The twin has more pins than
-# the flop, so the instance is made anew rather than swapped. The reset synchronizers' flops have an
-# asynchronous reset and no scan twin, and stay out of the chains.
+# the flop, so the instance is made anew rather than swapped. The reset synchronizers' flops have no
+# reset either, so they are swapped and stitched like the others.
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
   error "no scan_en net"

@@ -3,7 +3,8 @@ DESIGN        = fjord_pimc
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       = $(PLATFORM_DIR)/lef
-THREADS       = 8
+# Results repeat exactly only at a fixed thread count. Twelve leave three of the 15 cores for other work.
+THREADS       = 12
 MACROS        = fakeram_256x64 fakeram_256x128 fakeram7_128x64
 SIGNAL_LAYERS = M2-M7
 CLOCK_LAYERS  = M4-M7

@@ -87,6 +87,7 @@ module fjord_pimc
   logic [63:0]           cset_data;
   logic [3:0]            coef_rd_index;
   logic [31:0]           coef_rd_data;
+  logic                  coef_rd_wait;
 
   // CACHE AND RLS ENGINE
   logic                  rs_commit;
@@ -253,6 +254,7 @@ module fjord_pimc
     .cset_data    (cset_data),
     .coef_rd_index(coef_rd_index),
     .coef_rd_data (coef_rd_data),
+    .coef_rd_wait (coef_rd_wait),
     .lane0_coef   (lane0_coef),
     .lane1_coef   (lane1_coef)
   );
@@ -531,7 +533,8 @@ module fjord_pimc
     .ref_drop     (ref_drop),
     .ref_lone     (ref_lone),
     .coef_rd_index(coef_rd_index),
-    .coef_rd_data (coef_rd_data)
+    .coef_rd_data (coef_rd_data),
+    .coef_rd_wait (coef_rd_wait)
   );
 
 endmodule

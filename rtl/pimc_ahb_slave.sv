@@ -42,6 +42,9 @@ module pimc_ahb_slave (
   logic   transfer;
   logic   aligned_word;
   logic   addr_phase;
+  logic   accept;
+  logic   data_first;
+  logic [31:0] wdata_hold;
   logic   reset_error1;
   logic   reset_error2;
   logic   main_readyout;
@@ -52,12 +55,31 @@ module pimc_ahb_slave (
   assign aligned_word = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'b00);
   assign addr_phase = (state == IDLE) || (state == ERROR2) || (state == COMPLETE && !xfer_err);
 
+  assign accept = addr_phase && transfer && aligned_word && !core_in_reset;
+
   always_ff @(posedge clk) begin
-    if (ahb_hready) begin
+    if (accept) begin
       xfer_write <= ahb_hwrite;
       xfer_addr <= ahb_haddr[11:2];
     end
   end
+
+  // WRITE DATA
+  // The request can wait in WAIT past a fabric reset, while the master drives other bus values, so the
+  // write data is held from the first data cycle.
+  always_ff @(posedge clk) begin
+    if (rst)
+      data_first <= 1'b0;
+    else
+      data_first <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_first)
+      wdata_hold <= ahb_hwdata;
+  end
+
+  assign xfer_wdata = data_first ? ahb_hwdata : wdata_hold;
 
   // TRANSFER STATE
   always_ff @(posedge clk) begin
@@ -89,7 +111,6 @@ module pimc_ahb_slave (
   end
 
   assign xfer_start = (state == WAIT) & xfer_ready & ~core_in_reset;
-  assign xfer_wdata = ahb_hwdata;
 
   // RESET RESPONDER
   // These two flops have no reset, so they can refuse a transfer while the synchronized reset still holds the state machine.

@@ -158,10 +158,20 @@ module pimc_cache (
   // MATCH PIPELINE
   // Compare in E + 1, select in E + 2, commit in E + 3 unless a newer event is accepted meanwhile.
   logic       match_hit;
+  logic [7:0] match_valid;
   logic [2:0] match_index_lo;
   logic [2:0] match_index_hi;
   logic [7:0] match_numerator;
   logic [7:0] match_denominator;
+
+  // A save that reaches the cache in the compare cycle has passed its busy check before the event was
+  // seen, so it is taken first: its entry is already invalid for the compare, although its tag write
+  // lands only at the end of that cycle.
+  always_comb begin
+    match_valid = tag_valid;
+    if (cmd_valid & (cmd_op == OP_SAVE))
+      match_valid[cmd_entry] = 1'b0;
+  end
 
   pimc_cache_match u_match (
     .clk(gclk),
@@ -171,7 +181,7 @@ module pimc_cache (
     .event_bin(event_bin),
     .tag_sig(tag_sig),
     .tag_bin(tag_bin),
-    .tag_valid(tag_valid),
+    .tag_valid(match_valid),
     .match_hit(match_hit),
     .match_index_lo(match_index_lo),
     .match_index_hi(match_index_hi),

@@ -23,6 +23,7 @@ module pimc_coef_bank
   // REGISTER READ
   input  logic [3:0]            coef_rd_index,
   output logic [31:0]           coef_rd_data,  // one cycle after the index
+  output logic                  coef_rd_wait,  // with the data: read again, a blend result is still due
 
   // LANES
   output logic [31:0]           lane0_coef,    // c[t] in cycle pass_start + 1 + t
@@ -368,6 +369,29 @@ module pimc_coef_bank
 
   always_ff @(posedge clk) begin
     coef_rd_data <= read_next;
+  end
+
+  // A blend slot is written BLEND_LATENCY cycles after it enters, so above NTERM 6 the last slots of a step
+  // land one or two cycles after the pass start that swaps their set in. The lanes read them later, but a
+  // register read in those cycles would see the set of two steps before, so it waits for the write.
+  if (NTERM + BLEND_LATENCY > SAMPLE_INTERVAL + 1) begin : g_read_wait
+    logic [NTERM-1:0] late_slot;
+    logic             wait_next;
+
+    always_comb begin
+      late_slot = '0;
+      for (int s = 1; s <= BLEND_LATENCY; s++)
+        late_slot |= {NTERM{blend_valid[s] & (blend_y[s] == active_y)}} & blend_slot[s];
+      wait_next = 1'b0;
+      for (int k = 0; k < NUM_COEF; k++)
+        wait_next |= (coef_rd_index == 4'(k)) & late_slot[k % NTERM];
+    end
+
+    always_ff @(posedge clk) begin
+      coef_rd_wait <= wait_next;
+    end
+  end else begin : g_no_read_wait
+    assign coef_rd_wait = 1'b0;
   end
 
 endmodule

@@ -48,7 +48,8 @@ module pimc_regs
   input  logic         ref_drop,
   input  logic         ref_lone,
   output logic [3:0]   coef_rd_index,
-  input  logic [31:0]  coef_rd_data
+  input  logic [31:0]  coef_rd_data,
+  input  logic         coef_rd_wait
 );
 
   localparam int NUM_COUNT = 7;
@@ -274,14 +275,19 @@ module pimc_regs
   end
 
   // RESPONSE
-  // The read waits one cycle for the coefficient, whose data comes one cycle after its index.
+  // The read waits one cycle for the coefficient, whose data comes one cycle after its index, and longer
+  // while the coefficient bank still has a blend result due for it.
+  logic coef_wait;
+
+  assign coef_wait = coef_rd_wait & sel_coef & ~req_write;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       rsp_pending <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
-      rsp_pending <= req_valid;
-      rsp_valid <= rsp_pending;
+      rsp_pending <= req_valid | (rsp_pending & coef_wait);
+      rsp_valid <= rsp_pending & ~coef_wait;
     end
   end
 

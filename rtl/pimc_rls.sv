@@ -1093,14 +1093,27 @@ module pimc_rls
 
   assign narrow_start = w_sum_valid & (w_push_count == 5'(N - 1));
 
+  // An abort stops only the narrowing of its own update. The bank has already taken a recalled set when
+  // its narrowing runs, so that narrowing must finish even if a later commit aborts the next update.
+  logic narrow_recall;
+
   always_ff @(posedge gclk) begin
-    if (rst || abort) begin
+    if (rst || (abort && !narrow_recall)) begin
       narrow_active <= 1'b0;
     end else if (rs_done || narrow_start) begin
       narrow_active <= 1'b1;
     end else if (narrow_count == 3'(NT - 1)) begin
       narrow_active <= 1'b0;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst)
+      narrow_recall <= 1'b0;
+    else if (rs_done)
+      narrow_recall <= 1'b1;
+    else if (narrow_count == 3'(NT - 1))
+      narrow_recall <= 1'b0;
   end
 
   always_ff @(posedge gclk) begin
