@@ -4,31 +4,30 @@ FJORD-PIMC flow notes
 The flow is our own Yosys and OpenROAD Tcl, one script a stage under
 ``flow/``, with its settings by stage in ``flow/settings.mk``. Each stage
 writes a checkpoint in ``build/fjord_pimc/`` and is redone only when the hash
-of its inputs (files and settings) changes. The figures below are from the
-synthesis of the RTL at ``NUM_COEF`` = 16 (about 85,400 cells, 17,444 flops,
-12,400.7 um2 of standard cells).
+of its inputs (files and settings) changes.
 
 Outline
 -------
+
+The outline is sized from the synthesis of the 12-coefficient RTL at
+``d10e95b`` (84,020 cells, 16,564 flops, 12,158.8 um2 of standard cells).
 
 - The core area is the synthesised cell area plus the macro area, over the
   starting utilization of 54%. The macros take 6,681.3 um2
   (4 x 16.72 x 84.0 + 16.72 x 42.0 + 16.72 x 21.6).
 - The core is a 1.5:1 rectangle, its height rounded to whole row pairs
   (0.54 um) and its width to the 0.054 um site:
-  (12,400.7 + 6,681.3) / 0.54 = 35,337 um2, or 230.418 x 153.360 um.
-- The die adds 1.08 um on every side (232.578 x 155.520 um). With the die
-  equal to the core, the grid generator dropped the outer rails' vias
-  (PDN-0195).
-- The swap to scan flops adds 0.073 um2 a flop, 1,273 um2 or 3.6 points of
+  (12,158.8 + 6,681.3) / 0.54 = 34,889 um2, or 229.122 x 152.280 um.
+- The die adds 1.08 um on every side, which gives 231.282 x 154.440 um
+  (35,719.2 um2). With the die equal to the core, the grid generator dropped
+  the outer rails' vias (PDN-0195).
+- The swap to scan flops adds 0.073 um2 a flop, 1,208 um2 or 3.5 points of
   utilization, before any buffer.
-- Since the RTL freeze the core is fixed at the outline that the frozen
-  netlist gave, 231.984 x 154.440 um in a 234.144 x 156.600 um die
-  (``FLOORPLAN_CORE_WIDTH`` and ``FLOORPLAN_CORE_HEIGHT``), whose die area is a
-  sign-off goal. The synthesis with ``-keepdc`` (``77af85d``) has 12,878.9 um2
-  of cells and fills it to 54.6%. Sized from 54% it gave a
-  235.062 x 157.680 um die (37,064 um2), over the goal. A netlist that fills
-  the fixed core over 56% stops the stage.
+- The core is held at this outline (``FLOORPLAN_CORE_WIDTH`` and
+  ``FLOORPLAN_CORE_HEIGHT``), and its die area is a sign-off goal. Later
+  netlists fill it at their own utilization. The frozen RTL (``aeccb24``,
+  84,147 cells, 12,186.9 um2) fills it to 54.1%. A netlist that fills the
+  fixed core over 56% stops the stage.
 
 Macro row
 ---------
@@ -39,7 +38,7 @@ Macro row
   pins east), a 14 um pair channel, ``u_snap3`` (R0, pins west). No macro pin
   faces south.
 - The row is 5 x 16.72 + 2 x 14 + 45 = 156.6 um long. The rest of the width is
-  split into two end gaps of 36.88 um, where the basis unit and the output
+  split into two end gaps of 36.23 um, where the basis unit and the output
   stage can sit by their pins. Each gap is over the 14 um that a row of taps
   needs beside a macro.
 - A pair channel holds about 290 um2 of pin registers and hold buffers in
@@ -108,8 +107,9 @@ Every ``DFFHQN`` becomes ``SDFH`` of its drive and flavour under its own name.
 The chains are stitched after a quick initial placement, grouped by gated
 branch and ordered in a serpentine over 10.8 um bands. A synchronizer's first
 stage is always followed by its second, so no chain ends on a first stage.
-With 17,444 flops the eight core chains hold about 2,200 flops each, over the
-plan's 1,500. That is listed as a miss.
+With the 16,598 flops of the RTL at ``aeccb24`` the twelve core chains hold
+1,372 flops each and the fabric chain 134, under the plan's 1,500
+(``r28``).
 
 Each ``scan_out`` port is driven by an ``AND2x4`` of the chain's last flop
 and ``scan_en``, so that it is low, and known, out of shift. With a buffer

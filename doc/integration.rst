@@ -256,8 +256,9 @@ accepts its first valid at ``z + 2``. The fabric leaves reset the same way.
    * - ``ahb_hresetn``
      - 4 ``ahb_hclk`` cycles, with ``core_clk`` running
      - the slave drives ``ahb_hreadyout`` high and accepts nothing. A transfer
-       in flight is performed as issued, and one whose address phase falls in
-       the first two cycles after release gets ERROR. The core keeps running.
+       in flight ends as the interface specification's Requests that meet
+       gives, and one whose address phase falls in the first two cycles after
+       release gets ERROR. The core keeps running.
 
 After a core reset the coefficients are zero until the first RLS update, so
 the cleaned output equals the uplink input.

@@ -60,7 +60,8 @@ Ports
      - in
      - 1, 40
      - core
-     - carrier event: signature [39:8], power bin [7:0]
+     - carrier event: signature [39:8], power bin [7:0] (unsigned, 0 to
+       255)
    * - ``evt_done``, ``evt_hit``
      - out
      - 1, 1
@@ -84,9 +85,9 @@ Ports
      - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 9, 9
+     - 13, 13
      - both
-     - scan chains 0 to 7 on ``core_clk``, chain 8 on ``ahb_hclk``
+     - scan chains 0 to 11 on ``core_clk``, chain 12 on ``ahb_hclk``
 
 Sample streams
 --------------
@@ -116,8 +117,11 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only aligned 32-bit transfers
 Any other NONSEQ or SEQ transfer gets the two-cycle ERROR response and has no
 effect. IDLE and BUSY transfers get a zero-wait OKAY. A write that the table
 marks as refused also gets ERROR and has no effect. Reads of write-only
-registers return zero. Every transfer waits while it crosses to the core domain,
-and completes within 16 ``ahb_hclk`` cycles.
+registers return zero. Reserved bits are ignored on write and read as zero, so
+a write of ``CTRL`` or ``CMD`` with reserved bits set is performed. Every
+transfer waits while it crosses to the core domain, and completes within 16
+``ahb_hclk`` cycles. A write takes effect in the core before its response, and
+a read returns the value of one core cycle before its response.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +148,9 @@ and completes within 16 ``ahb_hclk`` cycles.
      - RO, W1C
      - 0
      - [0] ``P_INIT_BUSY``, [1] ``RLS_BUSY``, [2] ``RESEED_BUSY``,
-       [3] ``SAVE_BUSY``, [8] ``REF_ERR`` (sticky, write 1 to clear)
+       [3] ``SAVE_BUSY``, [8] ``REF_ERR`` (sticky, write 1 to clear).
+       ``RLS_BUSY`` is set from an update's capture until its release or
+       abort.
    * - 0x00C
      - ``CMD``
      - WO
@@ -177,7 +183,7 @@ and completes within 16 ``ahb_hclk`` cycles.
      - ``CNT_ZERO``
      - RO, W clears
      - 0
-     - passes with a zero estimate
+     - passes that are not valid
    * - 0x064
      - ``CNT_UL_DROP``
      - RO, W clears
@@ -218,9 +224,7 @@ and completes within 16 ``ahb_hclk`` cycles.
 
 Counters are 16 bits wide, stop at 0xFFFF and read as zero-extended words. A
 write of any value clears one. A counter event in the same cycle as the clear
-is lost. The tag fields, the coefficients and ``STATUS`` bits 0 to 3 follow the
-core's state, so a read returns the value of one core cycle while the transfer
-is in the core domain.
+is lost.
 
 Requests that meet
 ------------------
@@ -253,8 +257,8 @@ Requests that meet
      - the recall completes with the data it reads, and the entry is invalid
    * - save command while an update runs
      - the entry gets the state after that update, copied at the next capture
-   * - recall and update both pending at a pass
-     - the recall wins, and the update set is dropped
+   * - recalled set and update set at the bank
+     - as the specification's Coefficient bank and crossfade section gives
    * - update release during a ramp
      - the release writes ``new`` in one pass period, and the blend step waits
        one pass
@@ -276,7 +280,8 @@ Requests that meet
      - the order is free: the bench never relies on it
    * - transfer in flight at a core reset
      - OKAY with the data from before the reset, or ERROR
-   * - transfer in flight at a fabric reset
-     - performed as issued
+   * - transfer whose address phase was accepted before a fabric reset
+     - performed as issued, or not at all if its request had not yet crossed
+       to the core
    * - transfer in the first two cycles after ``ahb_hresetn`` rises
      - refused with ERROR

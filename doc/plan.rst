@@ -32,9 +32,10 @@ throughput.
 Number formats
 --------------
 
-All values are two's complement. A complex value is an I and a Q part of equal
-width. On ports and buses a 32-bit complex sample holds I in [31:16] and Q in
-[15:0]. A 64-bit complex word holds I in [63:32] and Q in [31:0].
+Values are two's complement unless they are marked unsigned. A complex value
+is an I and a Q part of equal width. On ports and buses a 32-bit complex
+sample holds I in [31:16] and Q in [15:0]. A 64-bit complex word holds I in
+[63:32] and Q in [31:0].
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +150,9 @@ passes popped. It then:
 3. is valid if a set was popped, tap 1 holds a set, and the sequence number of
    tap 1 is that of tap 0 minus one (modulo 256).
 
+A pass takes ``PAIR_DELAY`` as it stands in cycle ``u - 1``, and
+``CANCEL_EN``, ``RLS_EN`` and ``LAMBDA_K`` as they stand in cycle ``u + 1``.
+
 A pass that is not valid gives a zero estimate, so the cleaned sample equals
 the uplink sample, and it is counted in ``CNT_ZERO``. The RLS never captures
 such a pass. The FIFO holds two sets. A set that completes when the FIFO is
@@ -242,8 +246,9 @@ The blend of step ``p`` for each coefficient and each of I and Q is::
 
 It equals ``new`` at the last step. ``RAMP_SHIFT`` (0 to 10) is taken when the
 ramp starts. Because a write of the new set takes the pass period, a blend step
-never shares a period with it and waits one pass. A recall clears a pending
-update set. After a core reset every set is zero, so the cleaned output
+never shares a period with it and waits one pass. A recalled set, once
+pending, replaces a pending update set. Until then a pass can take the update
+set. After a core reset every set is zero, so the cleaned output
 equals the uplink input until the first update.
 
 An update set is pending from its release (see the RLS schedule) until the
@@ -295,6 +300,8 @@ All sums below are exact and are narrowed once, at the end.
    above half scale, the update omits the division by ``lambda`` and writes
    ``P'[i][j] = sat32(v)``. The diagonal's Q is written as zero. ``P'[i][j]``
    is written to entry ``(i, j)`` and ``conj(P'[i][j])`` to entry ``(j, i)``.
+   The conjugate's Q saturates, so a Q of -2**31 is written to entry
+   ``(j, i)`` as 2**31 - 1.
 
 Computing only the upper triangle and mirroring it keeps ``P`` exactly
 Hermitian, so rounding can not feed an anti-Hermitian part that the division
@@ -307,10 +314,10 @@ by ``lambda`` would grow without limit. The windup guard in step 2 stops
 
 The coefficient of ``w[k]`` is ``sat16(rne(w[k], 14))`` (Q2.14).
 
-After a core reset ``w`` is zero and ``P = 16 * I`` (diagonal I = ``2**24``),
-which the engine writes into the live P macro in 256 cycles
-(``STATUS.P_INIT_BUSY``). The initialisation writes every word of the macro,
-so the words above the matrix read as zero.
+After a core reset ``w`` is zero and ``P = 16 * I`` (diagonal I = ``2**24``).
+The engine writes ``P`` in cycles 0 to 255, and ``STATUS.P_INIT_BUSY`` is set
+until then. The initialisation writes every word of the macro, so the words
+above the matrix read as zero.
 
 Layout of P
 ~~~~~~~~~~~
@@ -406,9 +413,9 @@ Events in flight
 The match of event ``E`` completes in cycle ``E + 3``, unless another event is
 accepted in cycles ``E + 1`` to ``E + 3``, which supersedes it: a superseded
 event has no effect and no ``evt_done``. A hit whose match completes commits a
-recall. A recall, once committed, always runs to its end unless a later hit
-commits, which stops it and restarts the writes of ``P`` from entry 0. A miss
-never stops a recall. So ``P`` is never left part recalled.
+recall. A recall runs from its commit to the cycle before its ``evt_done``. A
+hit that commits in that time stops it and restarts the writes of ``P`` from
+entry 0. A miss never stops a recall, so ``P`` is never left part recalled.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +548,12 @@ Core reset
 
 A core reset clears the sample path, the FIFO and taps, the coefficient sets,
 the RLS weights, the cache tags and every register and counter. After it the
-engine rewrites ``P`` as ``16 * I`` (256 cycles). While the core is in reset
-the sample and event ports ignore their valids, the outputs are low, and the
-AHB slave answers every transfer with an ERROR response.
+engine rewrites ``P`` as ``16 * I`` (RLS engine, Arithmetic). While the core is
+in reset the sample and event ports ignore their valids, the outputs are low,
+and the AHB slave answers every transfer with an ERROR response. Transfers may
+get ERROR for up to 10 ns after ``core_rst_n`` rises. A transfer whose address
+phase comes within 10 ns after ``core_rst_n`` falls counts as in flight at the
+core reset.
 
 Fabric reset
 ~~~~~~~~~~~~
@@ -568,8 +578,9 @@ side waits for the acknowledge to fall before it issues a new request. The
 core's reset state reaches the fabric side through a synchronizer. Nothing
 else crosses.
 
-- A transfer in flight at a fabric reset is performed as issued. The fabric
-  side leaves reset waiting for the acknowledge to fall.
+- The outcome of a transfer caught by a fabric reset is given in the
+  interface specification, Requests that meet. The fabric side leaves reset
+  waiting for the acknowledge to fall.
 - A transfer in flight at a core reset ends OKAY with the data from before the
   reset, or ERROR. Either outcome is allowed, and the bench accepts both.
 

@@ -176,6 +176,12 @@ Coefficient bus
    * - ``coef_rd_index``, ``coef_rd_data``
      - in, out of the bank
      - register read of an active coefficient, data one cycle after the index
+   * - ``coef_rd_wait``
+     - out of the bank
+     - with the data: a blend result for that coefficient is still due in the
+       active set, so the register block reads again in the next cycle. Above
+       ``NTERM`` 6 the last blend slots land one or two cycles after the pass
+       start that swaps their set in; at ``NUM_COEF`` 12 it is never set.
 
 The bank must use the complete shadow at the next pass start, which can come
 in the cycle in which the last pair arrives.
