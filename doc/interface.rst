@@ -277,7 +277,10 @@ Requests that meet
    * - two AHB transfers
      - performed in bus order, one at a time
    * - register write and the event it affects in the same cycle
-     - the order is free: the bench never relies on it
+     - the order is free, except for a save command that reaches the core in
+       the cycle in which an event is accepted. The save is taken first: it
+       gets OKAY, the event's match sees the entry as invalid, and the event
+       aborts the save
    * - transfer in flight at a core reset
      - OKAY with the data from before the reset, or ERROR
    * - transfer whose address phase was accepted before a fabric reset

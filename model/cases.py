@@ -9,8 +9,8 @@ from .arith import NUM_COEF, NTERM
 from .pimc_model import Block, KNOBS_LOW, RECALL_DONE, SAMPLE_INTERVAL, SAVE_WAIT
 from .scenario import (CMD, CNT_FIFO_DROP, CNT_REF_DROP, CNT_RESEED, CNT_STALE, CNT_UL_DROP, CNT_UPDATE, CNT_ZERO,
                        CTRL, ID, MARK_IDLE_FROM, MARK_IDLE_TO, MARK_MEASURE_FROM, MARK_MEASURE_TO, SAVE_BIN,
-                       SAVE_SIG, STATUS, Builder, coef, ctrl, evaluate, hclk_start, tag_bin, tag_sig, tick_at, tick_before,
-                       write_case)
+                       SAVE_SIG, STATUS, Builder, coef, core_arrival, ctrl, evaluate, hclk_start, tag_bin, tag_sig,
+                       tick_at, tick_before, write_case)
 
 SIG_A = 0xC0FFEE01
 SIG_B = 0x5A5A0002
@@ -844,8 +844,148 @@ def save_abort():
     return b
 
 
+def recall_rehit():
+    b = Builder("recall_rehit", 1101)
+    c0 = b.power_on()
+    b.write(c0 + 20, CTRL, ctrl(ramp=0))
+    b.set_channel(0.4)
+    start = c0 + 300
+    end = b.traffic(start, 1100)
+    done = save_between_captures(b, c0 + 1300, 0, SIG_A, 10)
+
+    # A hit ends in X, the sample of X + 1 takes the recalled set and is captured, and a second hit on the same
+    # entry comes in X + offset. An update is released between rounds, so the recalled set differs from the
+    # last set that the engine narrowed.
+    t = done
+    for offset in (0, 1, 2):
+        result = probe(b)
+        release = next(r for r in result.releases if r > t)
+        uplink = start + 24 + 8 * ((release + RECALL_DONE + 100 - start - 24) // 8 + 1)
+        done_tick = uplink - 1
+        b.event(done_tick - RECALL_DONE, SIG_A, 10)
+        b.event(done_tick + offset, SIG_A, 10)
+        b.read(uplink + 20, coef(NUM_COEF - 1))
+        b.read(uplink + 80, coef(NUM_COEF - 2))
+        result = probe(b)
+        if uplink not in result.captures:
+            raise ValueError(f"recall_rehit: the sample at {uplink} after the recall is not captured")
+        t = done_tick + offset + RECALL_DONE
+    result = probe(b)
+    release = next((r for r in result.releases if r > t), None)
+    if release is None or release > end - 200:
+        raise ValueError(f"recall_rehit: traffic ends at {end}, before the update after the last recall")
+    t = b.reads(release + 100, [CNT_RESEED, CNT_UPDATE] + ALL_COEFS[NTERM:])
+    b.finish(max(t, end) + 300)
+    return b
+
+
+def reset_fabric_bus():
+    b = Builder("reset_fabric_bus", 1202)
+    c0 = b.power_on()
+    b.set_channel(0.4)
+    end = b.traffic(c0 + 300, 600)
+
+    # A write of SAVE_BIN, and in its data phase a write or read of SAVE_SIG whose address phase is taken as the
+    # first ends. The fabric reset falls one or two cycles into the second one's data phase, while it still
+    # waits for the first acknowledge to fall, and the master in reset drives other bus values.
+    t = c0 + 200
+    episodes = [(True, 1, (SAVE_BIN, True, 0x0BAD0001)), (True, 2, (SAVE_BIN, True, 0x0BAD0002)),
+                (False, 1, (SAVE_BIN, True, 0x0BAD0003)), (False, 2, (SAVE_SIG, True, 0x0BAD0004)),
+                (False, 1, (CNT_UPDATE, True, 0)), (True, 2, (CTRL, True, ctrl(ramp=2, k=7))),
+                (True, 1, (SAVE_SIG, False, 0x0BAD0007)), (True, 2, (SAVE_BIN, True, 0x0BAD0008))]
+    for k, (write, at, bus) in enumerate(episodes):
+        b.write(t, SAVE_SIG, 0x11110001 + k)
+        b.write(t + 60, SAVE_BIN, 0x60 + k)
+        options = dict(chain=True, mode="abandon", fab_reset_at=at, fab_reset_len=4, reset_from_data=True,
+                       reset_bus=bus)
+        if write:
+            b.write(t + 60, SAVE_SIG, 0x22220001 + k, **options)
+        else:
+            b.read(t + 60, SAVE_SIG, **options)
+        t = b.reads(t + 200, [SAVE_BIN, SAVE_SIG, CTRL])
+        b.read(t, CNT_UPDATE, window=True)
+        t += 103
+    if t > end:
+        raise ValueError(f"reset_fabric_bus: traffic ends at {end}, transfers run to {t}")
+    b.reads(end + 100, [CNT_UPDATE, CNT_ZERO, CTRL])
+    b.finish(end + 400)
+    return b
+
+
+def ramp_read():
+    b = Builder("ramp_read", 1303)
+    c0 = b.power_on()
+    b.write(c0 + 20, CTRL, ctrl(ramp=6))
+    b.set_channel(0.4)
+    t = b.traffic(c0 + 300, 300)
+    done = save_between_captures(b, c0 + 1300, 0, SIG_A, 60)
+
+    # another channel, so that the adapted set moves away from the saved one
+    b.set_channel(0.4)
+    t = b.traffic(t, (done + 2200 - t) // 8)
+    result = probe(b)
+    event = clear_slot(result.captures, t - 400, before=20, after=20)
+    b.event(event, SIG_A, 60)
+    t = b.traffic(t, (event + RECALL_DONE + 40 - t) // 8)
+
+    # Pairs of samples 8 cycles apart during the ramp, each pair followed by one COEF read and a gap. The read
+    # starts 2 to 9 cycles before the second sample, so that its open timing holds one swap of the active set
+    # at most, and the core cycle in which it lands moves across the first cycles after that swap. The blend of
+    # the first sample is then still being written, and the last slot of the blend is read.
+    first = len(b.scenario.transfers)
+    for k in range(28):
+        t = b.traffic(t, 2)
+        uplink = t - 8 + 24
+        index = NTERM - 1 if k % 16 < 8 else NUM_COEF - 1
+        b.read(uplink - 2 - k % 8, coef(index), window=True)
+        t = uplink + 64 - 24
+    result = probe(b)
+    values = [tr.rdata for tr in result.transfers[first:]]
+    if len(set(values)) < len(values) // 2:
+        raise ValueError(f"ramp_read: the coefficients read during the ramp barely move: {values}")
+    t = b.traffic(t, 400)
+    b.reads(t + 200, ALL_COEFS + [CNT_RESEED, CNT_UPDATE])
+    b.finish(t + 200 + 60 * (NUM_COEF + 2) + 100)
+    return b
+
+
+def save_event():
+    b = Builder("save_event", 1404)
+    c0 = b.power_on()
+    b.write(c0 + 20, CTRL, ctrl(ramp=0))
+    b.set_channel(0.4)
+    end = b.traffic(c0 + 300, 2200)
+    done = save_between_captures(b, c0 + 1300, 1, SIG_A, 10)
+    done = save_between_captures(b, done + 1200, 0, SIG_A, 200)
+
+    # A save of entry 0 whose CMD write reaches the register block in the cycle of an event between entries 1
+    # and 0, then with the event one cycle after the write and one cycle before it (refused), and in the same
+    # cycle again at another phase of the fabric clock. The effect cycle of the write is the bench's own bridge
+    # timing, which the model takes as given here.
+    relations = [0, 1, -1, 0]
+    for n, relation in enumerate(relations):
+        result = probe(b)
+        tick = clear_slot(result.captures + result.releases, done + 300, before=300, after=300)
+        b.write(tick - 120, SAVE_SIG, SIG_A)
+        b.write(tick - 60, SAVE_BIN, 200)
+        command = b.write(tick, CMD, (1 << 8) | 0)
+        command.effect_tick = core_arrival(tick)
+        b.event(command.effect_tick + relation, SIG_A, 120)
+        t = b.reads(command.effect_tick + 60, [STATUS, tag_bin(0), tag_bin(1)])
+        t = b.reads(command.effect_tick + RECALL_DONE + 100, [coef(0), coef(NUM_COEF - 1)])
+        if n == len(relations) - 1:
+            break
+        done = save_between_captures(b, t + 200, 0, SIG_A, 200) + 7 * n
+    if t > end - 200:
+        raise ValueError(f"save_event: traffic ends at {end}, reads run to {t}")
+    b.reads(end + 200, [CNT_RESEED, CNT_UPDATE, STATUS])
+    b.finish(end + 600)
+    return b
+
+
 RUNS = [workload, idle, pairing, cache, save_run, crossfade, ahb, reset_core, reset_fabric,
-        lambda: reset_both(1), lambda: reset_both(2), save_abort]
+        lambda: reset_both(1), lambda: reset_both(2), save_abort, recall_rehit, reset_fabric_bus, ramp_read,
+        save_event]
 
 
 def main(argv):

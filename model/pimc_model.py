@@ -59,6 +59,10 @@ class Transfer:
     record: bool = False
     cond: bool = False
     zero_read: int = 0              # 1, 2: CNT_ZERO read before and after the throughput measurement
+    effect_tick: int = -1           # core tick of the effect, where the bench's own bridge timing places it
+    window: bool = False            # read judged against the values at both ends of the open timing
+    reset_bus: tuple = None         # HADDR, HWRITE, HWDATA driven with IDLE during the fabric reset placed here
+    reset_from_data: bool = False   # fab_reset_at counted from the first data cycle
     # filled by the model
     resp: int = 0                   # 0 OKAY, 1 ERROR, 2 either, 3 not judged
     rdata: int = 0
@@ -529,6 +533,7 @@ class Block:
         self.out_cln = []
         self.out_evt = []
         effects = {}
+        windows = []
         group_start = None
         position = 0
         for tr in scenario.transfers:
@@ -537,7 +542,15 @@ class Block:
             else:
                 group_start = tr.start
                 position = 0
-            effects.setdefault(group_start + self.knobs["ahb_delay"] * (position + 1), []).append(tr)
+            if tr.effect_tick >= 0:
+                effects.setdefault(tr.effect_tick, []).append(tr)
+            else:
+                effects.setdefault(group_start + self.knobs["ahb_delay"] * (position + 1), []).append(tr)
+            if tr.window:
+                if tr.chain or tr.write or tr.effect_tick >= 0:
+                    raise CaseError(f"the read at {tr.start} judged over its window must be a single read")
+                first = tr.start + KNOBS_LOW["ahb_delay"]
+                windows.append((tr, first, tr.start + KNOBS_HIGH["ahb_delay"], []))
 
         self.reset_state()
         in_reset = True
@@ -569,8 +582,15 @@ class Block:
                 in_reset = False
                 self.cycle0 = release_tick + 2
 
+            # A transfer takes effect ahead of the samples and the event of its cycle, so a save command and an
+            # event accepted in one cycle are taken save first.
             for tr in effects.get(tick, []):
                 self.transfer_effect(tick, tr, in_reset)
+            for tr, first, last, seen in windows:
+                if first <= tick <= last:
+                    if in_reset:
+                        raise CaseError(f"the read at {tr.start} meets a core reset")
+                    seen.append(self.read(tick - self.cycle0, tr.addr))
 
             if in_reset:
                 continue
@@ -596,10 +616,24 @@ class Block:
                 self.ref_step(c, *ref)
             self.push_step(c)
 
+        for tr, first, last, seen in windows:
+            self.judge_window(tr, seen)
+
         return Result(cln=self.out_cln, evt=self.out_evt, transfers=scenario.transfers,
                       captures=self.trace["captures"], releases=self.trace["releases"],
                       commits=self.trace["commits"], dones=self.trace["dones"], resets=resets,
                       info={"cycle0": self.cycle0})
+
+    @staticmethod
+    def judge_window(tr, seen):
+        """A read that may fall in any cycle of its open timing expects the value at either end, and the value may
+        change only once in between."""
+        changes = [k for k in range(1, len(seen)) if seen[k] != seen[k - 1]]
+        if len(changes) > 1 or seen[0][1] != 0xFFFFFFFF:
+            raise CaseError(f"the read of 0x{tr.addr:03x} at {tr.start} sees {len(changes) + 1} values in its window")
+        tr.rdata, tr.mask = seen[-1]
+        if changes:
+            tr.alt, tr.alt_set = seen[0][0], True
 
     @staticmethod
     def fill_inflight(tr, snapshot):

@@ -1,6 +1,7 @@
 """Stimulus building, model runs at both ends of the open timing, and the case files."""
 
 import copy
+import math
 import random
 from pathlib import Path
 
@@ -65,6 +66,14 @@ def hclk_start(tick, period_ns=1.0):
     while 2.6 + 2.5 * n < drive:
         n += 1
     return 2.6 + 2.5 * n
+
+
+def core_arrival(tick, period_ns=1.0):
+    """Core tick in which a transfer that the bench starts at a tick on an idle bus reaches the register block.
+    The request rises one fabric cycle after the address phase, then crosses two synchronizer flops and the
+    core's request register."""
+    request_ns = hclk_start(tick, period_ns) + 1.25 + 2.5
+    return math.ceil(request_ns / period_ns) + 3
 
 
 def tick_before(time_ns, period_ns=1.0):
@@ -280,7 +289,19 @@ def transfer_lines(transfers):
         value = ((tr.start << 224) | (control << 192) | (where << 160) | ((tr.wdata & 0xFFFFFFFF) << 128)
                  | ((tr.rdata & tr.mask) << 96) | (tr.mask << 64) | ((tr.alt & 0xFFFFFFFF) << 32)
                  | tr.zero_read)
-        lines.append(f"{value:064x}")
+
+        # bus values during a fabric reset, in bits [319:256] that only such a transfer carries
+        if tr.reset_bus is not None or tr.reset_from_data:
+            if tr.fab_reset_at < 0:
+                raise CaseError(f"transfer at {tr.start} sets reset options but places no fabric reset")
+            bus = 0
+            if tr.reset_bus is not None:
+                addr, write, wdata = tr.reset_bus
+                bus = (1 << 45) | (int(write) << 44) | ((addr & 0xFFF) << 32) | (wdata & 0xFFFFFFFF)
+            bus |= int(tr.reset_from_data) << 46
+            lines.append(f"{(bus << 256) | value:080x}")
+        else:
+            lines.append(f"{value:064x}")
     lines.append(f"{END_WORD << 224:064x}")
     return lines
 

@@ -5,7 +5,7 @@ import sys
 
 from . import arith
 from .arith import NUM_COEF, NTERM
-from .pimc_model import Block, KNOBS_LOW, SAMPLE_INTERVAL, SAVE_WAIT
+from .pimc_model import Block, CaseError, KNOBS_HIGH, KNOBS_LOW, SAMPLE_INTERVAL, SAVE_WAIT
 from .scenario import CMD, CTRL, SAVE_BIN, SAVE_SIG, Builder, ctrl
 
 
@@ -239,6 +239,63 @@ def test_save_abort_hold():
         result = run_block(b)
         want = uplink + SAMPLE_INTERVAL if after == 0 else uplink
         assert [c for c in result.captures if c >= event] == [want], (after, result.captures)
+
+
+def saved_pair(b, sig):
+    """Entries 1 (bin 10) and 0 (bin 200) of one signature saved by the engine's own read; returns the next free
+    tick."""
+    c0 = b.power_on()
+    t = c0 + 400
+    for entry, power_bin in ((1, 10), (0, 200)):
+        b.write(t, SAVE_SIG, sig)
+        b.write(t + 60, SAVE_BIN, power_bin)
+        b.write(t + 120, CMD, 0x100 | entry)
+        t += 120 + KNOBS_HIGH["ahb_delay"] + SAVE_WAIT + KNOBS_HIGH["self_read"] + 100
+    return t
+
+
+def test_save_meets_event():
+    # A save command and an event in one cycle are taken save first, and a command one cycle after the event is
+    # refused.
+    for relation, resp, valid, found in ((0, 0, False, ("one", 1)), (-1, 1, True, None)):
+        b = Builder("t", 11)
+        t = saved_pair(b, 5)
+        command = b.write(t, CMD, 0x100)
+        command.effect_tick = t + 8
+        b.event(t + 8 + relation, 5, 120)
+        b.finish(t + 8 + relation + 3)
+        block = Block(KNOBS_LOW)
+        block.run(b.scenario)
+        assert command.resp == resp, (relation, command.resp)
+        assert block.tag_valid[0] == valid and block.tag_valid[1], (relation, block.tag_valid)
+        assert block.recall is not None
+        if found is not None:
+            assert block.match(5, 120) == found
+
+
+def test_window_read():
+    b = Builder("t", 12)
+    c0 = b.power_on()
+    b.write(c0 + 400, CMD, 0x104)
+    done = c0 + 400 + KNOBS_LOW["ahb_delay"] + SAVE_WAIT + KNOBS_LOW["self_read"]
+    read = b.read(done - 20, 0x050, window=True)
+    b.finish(done + 100)
+    Block(KNOBS_LOW).run(b.scenario)
+    assert (read.rdata, read.alt, read.alt_set, read.mask) == (0x80000000, 0, True, 0xFFFFFFFF)
+
+    # two changes within one window
+    b = Builder("t", 12)
+    c0 = b.power_on()
+    b.write(c0 + 400, CMD, 0x104)
+    b.write(done - 30, CMD, 0x204, effect_tick=done + 10)
+    b.read(done - 20, 0x050, window=True)
+    b.finish(done + 100)
+    try:
+        Block(KNOBS_LOW).run(b.scenario)
+    except CaseError:
+        pass
+    else:
+        raise AssertionError("a read whose window holds two changes was accepted")
 
 
 def main():

@@ -1,12 +1,59 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``b6fe0fb``, with ``NUM_COEF`` at 12. The files
+The RTL is frozen at commit ``aeccb24``, with ``NUM_COEF`` at 12. The files
 under ``rtl/`` have not changed since. An RTL change needs a reason from a
 report, a review finding or a failing test, and that reason is written in its
 commit message and in a run record here.
 
-``b6fe0fb`` changes one line of the freeze at ``d10e95b``, for a failing test.
+``aeccb24`` mends four faults of the freeze at ``b6fe0fb`` that show at the
+ports under legal input. Each has a bench run of its own that fails on
+``b6fe0fb`` and passes on ``aeccb24`` with expected data from the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause and mend
+     - run; on ``b6fe0fb``
+   * - a second hit just after a recall's ``evt_done`` left part of the
+       recalled set with the set buffer's old pairs
+     - an abort stopped the narrowing of the recalled set as well as that of
+       the aborted update; now it stops only its own update's
+       (``pimc_rls``)
+     - ``recall_rehit``: 48 mismatches at 12, first ``cln_data`` at tick
+       4357
+   * - a transfer caught by a fabric reset behind another one was performed
+       with the bus values driven after the reset
+     - address and direction were loaded whenever ``HREADY`` was high and the
+       write data was the live ``HWDATA``; now they load at the accepted
+       address phase and the data is held from the first data cycle
+       (``pimc_ahb_slave``)
+     - ``reset_fabric_bus``: 9 mismatches, ``SAVE_SIG`` read 0x0BAD0001
+   * - at 14 and 16 coefficients a ``COEF`` read just after a blend step's
+       swap returned the set of two steps before
+     - the last blend slots land one or two cycles after the swap; a read of
+       such a slot now waits in the register block for its write
+       (``pimc_coef_bank``, ``pimc_regs``; not built at 12)
+     - ``ramp_read``: passes at 12 on both; at 16, 7 mismatches, ``COEF[7]``
+       read 0xff140041 for 0xff100046 or 0xff120044
+   * - a save command and an event on the same entry in one cycle gave an
+       outcome that fits neither order
+     - the compare read the entry's old valid bit; it now sees the saved
+       entry as invalid in that cycle, so the save is taken first
+       (``pimc_cache``)
+     - ``save_event``: 782 mismatches, first ``cln_data`` at tick 6685
+
+The figures come from copies of the tree with the RTL of ``b6fe0fb`` and the
+four runs in place of the bench's twelve (``signoff run --only design,bench``),
+at 12 and, with the cases regenerated, at 16. At 16 the other three fail too
+(109, 9 and 741 mismatches), and on ``aeccb24`` all four pass at 12 and 16. The bench takes twelve runs at most in ``design.json``, so
+the four are an extra bench of the sign-off configuration: its coverage and
+mutant checks run them, and its bench check and the netlist simulations do
+not.
+
+The freeze before, ``b6fe0fb``, changed one line of the freeze at ``d10e95b``,
+for a failing test.
 The bench run ``save_abort`` aborts the RLS engine's own save read by an event
 during its weight copy and captures a sample a few cycles later. The weight
 rings were realigned only in the idle phase, so the update that followed took
@@ -38,30 +85,35 @@ State at the freeze
      - value
      - from
    * - bench
-     - 16 of 16 items pass (with ``save_abort``), 8 cycles a sample,
-       latency 16, reseed 160
+     - 16 of 16 items pass, 8 cycles a sample, latency 16, reseed 160
      - ``signoff run --only lock,design,bench,coverage,mutants`` at
-       ``b6fe0fb``
+       ``aeccb24`` with the four new runs (the commit that adds them)
+   * - extra bench
+     - ``recall_rehit``, ``reset_fabric_bus``, ``ramp_read`` and
+       ``save_event`` pass, run by the coverage and mutant checks
+     - the same run
    * - coverage
-     - 99.1% of lines, 97.8% of branches, limit 90%
+     - 99.1% of lines (1,841 of 1,858), 97.8% of branches (764 of 781),
+       limit 90%
      - the same run
    * - mutants
-     - 26 of 30 over all modules, 16 of 20 in control
+     - 26 of 30 over all modules, 16 of 20 in control; survivors 1, 18, 21
+       and 29, and control 92, 95, 99 and 103, as at ``b6fe0fb``
      - the same run
    * - other sizes
-     - the bench passes at ``NUM_COEF`` 14 (reseed 212) and 16 (reseed 272)
-     - ``make bench-sizes``, outside CI, on a copy of the sources with the fix
+     - the bench passes at ``NUM_COEF`` 14 and 16
+     - ``make bench-sizes`` at ``aeccb24``, outside CI
    * - synthesis
-     - 84,004 cells, 16,564 flops (84,020 at ``d10e95b``, 88,511 at 16)
-     - ``make synth`` at ``b6fe0fb`` (``r11``)
+     - 84,147 cells, 16,598 flops (84,004 and 16,564 at ``b6fe0fb``)
+     - ``make synth`` at ``aeccb24`` (``r28``)
    * - placement, ideal clocks
-     - worst setup -49.0 ps (func, SS), in the basis unit's narrowing
-     - ``r09``, ``5_place``
+     - see ``r28`` (``runs.rst``)
+     - ``r28``, ``5_place``
 
 Of the survivors, seven are the ones that the freeze at 16 listed as
 unobservable at the ports. The eighth, control mutant 99 in ``pimc_rls``, makes
 the engine wait in its idle phase instead of the snoop phase while it still
-enters the error phase in the same cycle. Before the fix it was the mutant that
+enters the error phase in the same cycle. Before the ``save_abort`` fix it was the mutant that
 matched the model in ``save_abort``. With the fix it differs only in the
 engine's clock-gate enable during the snoop, and ``doc/verification.rst`` gives
 the comparison that supports this, which is not a proof.
@@ -70,7 +122,7 @@ Outline
 -------
 
 The floorplan sizes the core for 54% utilization of the synthesised cells and
-macros at an aspect ratio of 1.5. For the frozen netlist that gives:
+macros at an aspect ratio of 1.5. For the netlist of ``d10e95b`` that gives:
 
 .. list-table::
    :header-rows: 1
@@ -91,4 +143,4 @@ macros at an aspect ratio of 1.5. For the frozen netlist that gives:
 The settings hold this core (``FLOORPLAN_CORE_WIDTH`` and
 ``FLOORPLAN_CORE_HEIGHT``), and the sign-off configuration holds the die area
 as its goal (``die_area_um2`` at most 35,720), below the 36,667 um2 of the
-freeze at 16.
+freeze at 16. The netlist of ``aeccb24`` fills the core to 54.1%.

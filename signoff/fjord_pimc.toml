@@ -72,3 +72,9 @@ reason = "response word held from ack until req falls, and captured under u_brid
 [[goal]]
 figure = "die_area_um2"
 max = 35720
+
+# The bench's runs past the twelve that design.json can list
+[[extra_bench]]
+top = "fjord_pimc_tb"
+files = ["tb/fjord_pimc_tb.sv"]
+plusargs = ["+test=recall_rehit", "+test=reset_fabric_bus", "+test=ramp_read", "+test=save_event"]

@@ -54,8 +54,9 @@ module fjord_pimc_tb;
   logic [12:0] scan_out;
 
   logic hready_force_low;
+  logic hready_force_high;
 
-  assign ahb_hready = hready_force_low ? 1'b0 : ahb_hreadyout;
+  assign ahb_hready = hready_force_low ? 1'b0 : hready_force_high ? 1'b1 : ahb_hreadyout;
 
   fjord_pimc dut (
     .core_clk(core_clk),
@@ -91,7 +92,7 @@ module fjord_pimc_tb;
 
   // CASE FILES
   logic [127:0] stim_mem [STIM_DEPTH];
-  logic [255:0] ahb_mem [AHB_DEPTH];
+  logic [319:0] ahb_mem [AHB_DEPTH];  // [319:256] only where a transfer drives the bus during a fabric reset
   logic [127:0] cln_mem [CLN_DEPTH];
   logic [95:0] evt_mem [EVT_DEPTH];
 
@@ -401,7 +402,12 @@ module fjord_pimc_tb;
   int foreign_wait;
   int fab_low_until;
   int fab_reset_due;
+  int fab_reset_wait;
   int fab_reset_len;
+  bit reset_bus;
+  logic [11:0] reset_haddr;
+  logic reset_hwrite;
+  logic [31:0] reset_hwdata;
   int fab_low_posedges;
   int release_negedge;
   bit last_record_okay;
@@ -426,7 +432,7 @@ module fjord_pimc_tb;
     logic [31:0] alt;
     int limit;
 
-    d = ahb_mem[index];
+    d = ahb_mem[index][255:0];
     control = d[223:192];
     want = control[13:12];
     mask = d[95:64];
@@ -485,7 +491,7 @@ module fjord_pimc_tb;
   endtask
 
   task automatic drive_address(input int index);
-    logic [255:0] d;
+    logic [319:0] d;
     d = ahb_mem[index];
     ahb_hsel = d[192];
     ahb_htrans = d[194:193];
@@ -497,15 +503,34 @@ module fjord_pimc_tb;
       ahb_hwdata = d[159:128];
     end
     if (d[209]) begin
-      fab_reset_due = hclk_negedges + int'(d[219:212]);
+      if (d[302]) begin
+        fab_reset_wait = int'(d[219:212]);
+      end else begin
+        fab_reset_due = hclk_negedges + int'(d[219:212]);
+      end
       fab_reset_len = int'(d[223:220]);
+      reset_bus = d[301];
+      reset_haddr = d[299:288];
+      reset_hwrite = d[300];
+      reset_hwdata = d[287:256];
     end
+  endtask
+
+  // A master in reset drives IDLE, but its address, direction and write data are free, and the interconnect
+  // holds HREADY high because no data phase is in progress.
+  task automatic drive_reset_bus();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = reset_hwrite;
+    ahb_hsize = 3'd2;
+    ahb_haddr = reset_haddr;
+    ahb_hwdata = reset_hwdata;
   endtask
 
   function automatic bit may_start(input int index);
     logic [255:0] d;
-    d = ahb_mem[index];
-    if (fab_in_reset || fab_reset_due >= 0) return 1'b0;
+    d = ahb_mem[index][255:0];
+    if (fab_in_reset || fab_reset_due >= 0 || fab_reset_wait >= 0) return 1'b0;
     if (d[199]) return addr_xfer < 0 && data_xfer >= 0;
     if (addr_xfer >= 0 || data_xfer >= 0) return 1'b0;
     if (d[210]) return release_negedge >= 0 && hclk_negedges >= release_negedge + int'(d[191:176]);
@@ -533,6 +558,7 @@ module fjord_pimc_tb;
     drive_idle();
     ahb_hwdata = '0;
     hready_force_low = 1'b0;
+    hready_force_high = 1'b0;
     hclk_negedges = 0;
     next_xfer = 0;
     addr_xfer = -1;
@@ -542,7 +568,12 @@ module fjord_pimc_tb;
     foreign_wait = 0;
     fab_low_until = -1;
     fab_reset_due = -1;
+    fab_reset_wait = -1;
     fab_reset_len = 0;
+    reset_bus = 1'b0;
+    reset_haddr = '0;
+    reset_hwrite = 1'b0;
+    reset_hwdata = '0;
     fab_low_posedges = 0;
     release_negedge = -1;
     last_record_okay = 1'b0;
@@ -574,6 +605,10 @@ module fjord_pimc_tb;
           addr_xfer = -1;
           data_waits = 0;
           error_first = 1'b0;
+          if (fab_reset_wait >= 0) begin
+            fab_reset_due = hclk_negedges + fab_reset_wait;
+            fab_reset_wait = -1;
+          end
         end
       end else begin
         if (data_xfer >= 0) begin
@@ -613,6 +648,7 @@ module fjord_pimc_tb;
         fab_in_reset = 1'b0;
         fab_low_until = -1;
         release_negedge = hclk_negedges;
+        reset_bus = 1'b0;
       end
 
       // next address phase
@@ -638,7 +674,11 @@ module fjord_pimc_tb;
       if (data_xfer >= 0 && ahb_mem[data_xfer][195]) begin
         ahb_hwdata = ahb_mem[data_xfer][159:128];
       end
+      if (fab_in_reset && reset_bus) begin
+        drive_reset_bus();
+      end
       hready_force_low = foreign_wait > 0;
+      hready_force_high = fab_in_reset && reset_bus;
     end
   end
 
