@@ -33,7 +33,7 @@ $(BUILD)/route.inputs: $(BUILD)/7_global.odb FORCE
 	$(call stamp,PLACE CTS ROUTE,$< flow/common.tcl flow/clock_balance.tcl flow/stage.tcl flow/route.tcl $(SDC))
 $(BUILD)/patch.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,PLACE CTS ROUTE PATCH LEAF,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
-	  flow/stage.tcl flow/clock_leaves.tcl flow/patch.tcl $(SDC))
+	  flow/stage.tcl flow/clock_leaves.tcl flow/port_window.tcl flow/patch.tcl $(SDC))
 $(BUILD)/eco.inputs: $(BUILD)/7_patch.odb FORCE
 	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_patch.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
 	  flow/stage.tcl flow/eco.tcl $(SDC))
@@ -58,6 +58,8 @@ $(BUILD)/7_route.spef: $(BUILD)/7_route.odb ;
 # A session whose route stops on a pin without access lists the pin, and the next one starts again.
 $(BUILD)/7_patch.odb: $(BUILD)/patch.inputs
 	@rm -f $@
+	$(OPENROAD) flow/port_window.tcl > $(LOGS)/7_port_window.log 2>&1 || { tail -20 $(LOGS)/7_port_window.log; exit 1; }
+	@cat $(REPORTS)/port_window.txt
 	@for attempt in $$(seq $(PATCH_ROUTE_ATTEMPTS)); do \
 	  echo "patch attempt $$attempt"; \
 	  LOG=$(LOGS)/7_patch.$$attempt.log $(OPENROAD) flow/patch.tcl > $(LOGS)/7_patch.$$attempt.log 2>&1 && break; \

@@ -101,6 +101,42 @@ if {[dict size $slow] && !$::env(LEAF_REROUTE)} {
 }
 puts $report "[llength $changed] clock buffers moved or added"
 
+# PORT REGISTER WINDOW
+# flow/port_window.tcl lists the port registers that stand further than LEAF_PORT_WINDOW before their
+# clock's mean on the routed database, each with its number of delay buffers. The buffers go in front of
+# their clock pins at the registers' centre, shared by the registers of one net with the same count, and
+# are routed with the rest.
+set file [open $build/7_port_window.txt]
+set groups {}
+foreach line [split [string trim [read $file]] \n] {
+  lassign $line name count
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "port window: no cell $name"
+  }
+  dict lappend groups [list [[[$inst findITerm CLK] getNet] getName] $count] $inst
+}
+close $file
+if {[dict size $groups] && ![llength $changed]} {
+  global_route -start_incremental
+}
+set delayed 0
+dict for {key insts} $groups {
+  lassign $key name count
+  set x [expr {round([mean [lmap inst $insts { lindex [$inst getLocation] 0 }]])}]
+  set y [expr {round([mean [lmap inst $insts { lindex [$inst getLocation] 1 }]])}]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [[[lindex $insts 0] findITerm CLK] getNet]
+    set pins [lmap inst $insts { sta::find_pin "[$inst getName]/CLK" }]
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER)_ASAP7_75t_$::env(VT_BASE) -net [sta::find_net [$net getName]] \
+      -load_pins $pins -location [list [um $x] [um $y]] -buffer_name clkwindow
+    lappend changed [driver_of [[[lindex $insts 0] findITerm CLK] getNet]]
+    incr delayed
+  }
+  puts $report "  $name: [llength $insts] port registers, $count delay buffers"
+}
+puts $report "port register window: $delayed delay buffers added"
+
 # SIGNAL SLEW
 # In r24 a BUFx5 (SLVT, the fastest flavour, so the ECO could not sharpen it) drove 32 gate inputs
 # 40 to 53 um west of it and one beside it, and sign-off read 440 ps of slew at SS against 320 on them:

@@ -177,6 +177,14 @@ LEAF_SIGNAL_REROUTE = 1
 # With the other wires kept the route did not converge on r24 (2,928 then 2,731 violations, then DRT-1231
 # on another untouched pin), so every wire is taken off and the block routed again from the guides.
 LEAF_ROUTE_ALL      = 1
+# Port registers further than this (ps) before their clock's mean on the routed database get delay buffers
+# at their clock pins (flow/port_window.tcl): sign-off's 50 ps, less 5 ps for the ECO's and the finish
+# stage's changes. Named LEAF_ so that only the patch stage's stamp holds it.
+LEAF_PORT_WINDOW    = 45
+# Slack (ps) that the delay buffers leave on what such a register launches and captures. The ECO's hold
+# repair, at ECO_HOLD_MARGIN, follows.
+LEAF_PORT_SETUP_MARGIN = 10
+LEAF_PORT_HOLD_MARGIN  = 5
 
 # ECO
 ECO_CLOCK_SLEW   = 50
