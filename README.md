@@ -16,53 +16,44 @@ The picture is the routed layout of `r27`; `runs/layout_r24.png`,
 `runs/layout_r21.png` and `runs/layout_r09.png` are earlier passes', and
 `runs/placement.png` shows the fifth pass's placement by unit.
 
-**The block is signed off: `SIGNOFF PASS` on `r27`, and every project report
-passes.** The RTL is frozen at `b6fe0fb` with `NUM_COEF` at 12
-(`runs/rtl_freeze.rst`). That commit changes one line of the earlier freeze
-at `d10e95b`: a new bench run, `save_abort`, found that an event aborting
-the RLS engine's own save read during its weight copy left the weight rings
-misaligned for the next update, and they now realign during the snoop as
-well. Bench, coverage and mutants pass on `b6fe0fb`.
+**The RTL at `HEAD` is not signed off yet.** The RTL is frozen at `aeccb24`
+with `NUM_COEF` at 12 (`runs/rtl_freeze.rst`). That commit mends four faults
+of the previous freeze, `b6fe0fb`, that showed at the ports: a second hit
+just after a recall's `evt_done` cut the narrowing of the recalled set short,
+a transfer caught by a fabric reset behind another one launched with the bus
+values driven after the reset, a `COEF` read just after a blend step's swap
+returned an older set at 14 and 16 coefficients, and a save command meeting
+an event in one cycle gave an outcome that fits neither order. Each has a
+bench run that fails on `b6fe0fb` and passes on `aeccb24` (`recall_rehit`,
+`reset_fabric_bus`, `ramp_read`, `save_event`). Bench, coverage and mutants
+pass on `0e6ee65`, which adds them.
 
-`r27` (`runs/r27_patch.rst`) is `r24`'s clean clone (`runs/r24_clean_pass.rst`)
-brought to `1225558`, where `make signoff SIGNOFF_ARGS=--record` ran again
-from the patch stage on: the stamps of the earlier stages, which `r24` had
-built there at eight threads, were unchanged. `r24` had met every timing item
-and missed signal slew on three nets, whose extracted slew read 2.5 times
-their placement estimate. The patch stage now splits such nets on the routed
-database (a driver for each far group of loads) and routes the block again
-from the global routes (`LEAF_ROUTE_ALL`, 1 h 52 min), since a route of only
-the changed nets did not converge. Sign-off read `SIGNOFF PASS` with 27
-checks passed: setup +5.6 ps at SS, hold +23.1, +17.1 and +9.3 ps at SS, TT
-and FF, clock-pin slew 32.3 ps at TT, port registers within 45.5 ps of the
-mean, worst signal slew 303.9 ps at SS against 320. No pending row is left.
-That a clean checkout of `1225558` builds the same layout follows from the
-stamps and from `r24`'s repeat of `r21`'s placement, and was not rebuilt.
-`r27` ran the recorded sign-off in its clone, where the lock is not at hand,
-so its lock check read not applicable; the release run (`signoff run
---release` on the same build from the project's checkout,
-`runs/release.rst`) compared the lock and the recorded figures. The table's
-layout figures come from `r27` unless it says otherwise; the function
-figures from `b6fe0fb`. Release 1.0 (`runs/release.rst`) hands over `r27`'s
-views; exit criteria A, B and C are met. The release commit is `624687d`: the
-release run there (`signoff run --release`, lock compared) read `SIGNOFF PASS`
-with 29 checks passed, and CI passed on it.
+The new RTL is being laid out from an empty checkout as `r28` (twelve
+threads). Synthesis gave 84,147 cells, and global route ended at -14.8 ps of
+setup at SS (flow constraints, global-route parasitics) with the uplink port
+registers of one leaf up to 51.9 ps early of the mean, so the patch stage
+now gives such registers delay buffers on the routed database
+(`flow/port_window.tcl`). Until `r28` signs off, the layout figures in the
+table are those of `r27`, the signed-off layout of `b6fe0fb`
+(`runs/r27_patch.rst`): `SIGNOFF PASS` with 27 checks passed and every
+project report passing. Release 1.0 (`runs/release.rst`, commit `624687d`)
+hands over `r27`'s views, which do not carry the four mends.
 
-Open: a whole build from an empty checkout of the release commit was not
-run (`r27` kept `r24`'s stages up to detailed route by their stamps); the
-SRAM views are typical-only with a 10% derate and assumed power, so figures
-through them are estimates; the block has about twice the requirements'
-estimated cell count (the specification's size section); the worst signal
-slew is 16 ps inside its limit and the port registers 4.5 ps inside theirs.
+Open: `r28` is not finished; the four new runs stand as an extra bench,
+which the sign-off's coverage and mutant checks run, but its bench check,
+its netlist simulations and a release run do not; the SRAM views are
+typical-only with a 10% derate and assumed power, so figures through them
+are estimates; the block has about twice the requirements' estimated cell
+count (the specification's size section).
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | the same run at `b6fe0fb` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | the same run at `b6fe0fb` | met |
-| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | the same run at `b6fe0fb` | met |
-| bit-exact against the model | every run | 16 of 16 bench items pass on RTL (with `save_abort`) | `signoff run --only lock,design,bench,coverage,mutants` at `b6fe0fb` | met |
-| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `b6fe0fb` | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `b6fe0fb` | met |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | the same run at `0e6ee65` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | the same run at `0e6ee65` | met |
+| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | the same run at `0e6ee65` | met |
+| bit-exact against the model | every run | 16 of 16 bench items pass on RTL, and the four runs of the extra bench | `signoff run --only lock,design,bench,coverage,mutants` at `0e6ee65` | met |
+| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `0e6ee65` | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `0e6ee65` | met |
 | netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r27` | met |
 | setup at SS, OCV 5% | no negative slack | +5.6 ps at SS (func), +125.8 ps at TT, +184.9 ps at FF; shift +542.8 ps at SS (`r24`: +9.0 ps at SS) | sign-off `r27` | met |
 | hold at SS, TT, FF | no negative slack | +23.1 ps at SS, +17.1 ps at TT, +9.3 ps at FF (func and shift) | sign-off `r27` | met |
@@ -138,7 +129,7 @@ stage, which routes the block again after splitting slow signal nets (1 hour
 The sign-off run then took about 21 minutes at `-j 8`, and the project's
 reports about 15 more. CI does not run the back end.
 
-The test command is `make ci`; from an empty clone it took 895 s on 15 cores (CI on `624687d`, the release commit; later commits change only records). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty clone it took 2,410 s on 15 cores (CI on `0e6ee65`, beside the layout run `r28`, which held twelve threads; 895 s alone on `624687d`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
