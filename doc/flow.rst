@@ -407,6 +407,21 @@ lists the slow pins, changes nothing and only extracts.
   three under 320 ps at global route, the estimates would have to be held
   under about 120 ps (320 / 2.62), a margin of 62% on every net; how many
   nets that would buffer was not counted.
+- Port registers (``LEAF_PORT_WINDOW``, 45 ps, sign-off's 50 ps less a
+  margin). Sign-off holds the registers that ports launch or capture to 50 ps
+  about their clock's mean arrival at each corner. The tree stage and global
+  route move a register only for setup, and in ``r28`` the uplink registers
+  on one short leaf of ``core_clk`` stood early of the window through global
+  route (``u_regressor.entry_age[1][0]`` at -43.9 ps at SS after the tree,
+  -51.9 ps at global route). Before the patch session, ``flow/port_window.tcl``
+  reads the routed database at SS and FF and lists each port register more
+  than 45 ps before the mean with the tree's delay steps (``BUFx4``, 20 ps at
+  SS) that bring it inside, as far as the setup slack of what it launches
+  (10 ps) and the hold slack of what it captures (5 ps) allow at each corner.
+  The patch stage inserts them in front of the clock pins and routes them with
+  the rest. A slower flavour on the leaf buffer instead, tried with the ECO's swap rule on
+  ``r28``'s global-route database (placement estimates), moved such a register
+  by 0 to -3.6 ps.
 
 ECO
 ---
