@@ -419,9 +419,9 @@ lists the slow pins, changes nothing and only extracts.
   SS) that bring it inside, as far as the setup slack of what it launches
   (10 ps) and the hold slack of what it captures (5 ps) allow at each corner.
   The patch stage inserts them in front of the clock pins and routes them with
-  the rest. A slower flavour on the leaf buffer instead, tried with the ECO's swap rule on
-  ``r28``'s global-route database (placement estimates), moved such a register
-  by 0 to -3.6 ps.
+  the rest. A slower flavour on the leaf buffer instead, tried with the ECO's
+  swap rule on ``r28``'s global-route database (placement estimates), moved
+  such a register by 0 to -3.6 ps.
 
 ECO
 ---
