@@ -311,6 +311,16 @@ clocks and says little. Overflow and DRC come with routing.
      - 0
      - 100,013
      - 15,084
+   * - ``r28_new_rtl``
+     - ``aeccb24`` to ``fa127e4`` (clean clone, twelve threads)
+     - global route; detailed route running
+     - -14.8 (SS, global route, repaired)
+     - -35.3
+     - +12.5 (FF, global route)
+     - 0
+     -
+     - 98,007
+     - 14,916
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r27`` (``signoff run ... --record`` in its
