@@ -104,7 +104,7 @@ the design and is the project's sign-off: only `SIGNOFF PASS` is signed off.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's self-tests |
 | `make place` | synthesis, floorplan, grid, scan swap and placement |
-| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits, later clocks for registers that input paths reach short of slack, clock-gate placement and enable launch, and repair; detailed route and extraction; on the routed database, slow clock leaves listed (their split is off by default) and slow signal nets split, then the whole block routed again from the global routes; the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
+| `make cts`, `groute`, `route`, `patch`, `eco`, `finish` | clock trees; global route with clock-pin slew splits, later clocks for registers that input paths reach short of slack, clock-gate placement and enable launch, and repair; detailed route and extraction; on the routed database, slow clock leaves listed (their split is off by default), slow signal nets split and port registers early of their window given delay buffers, then the whole block routed again from the global routes; the ECO round of flavour swaps; fill, netlist, SPEF and GDS |
 | `make views` | GDS, LEF, Liberty (SS and FF, one corner a session), netlist, SPEF and SDC for the top |
 | `make check-views` | reads the LEF, each Liberty and the netlist back as the top does and compares them with the block |
 | `make signoff` | every stage from a clean build, the whole sign-off run, then the project's reports |
