@@ -146,7 +146,8 @@ puts $report "port register window: $delayed delay buffers added"
 # of the driver on the same inputs where the driver is a buffer, so that no load gains a stage, and
 # otherwise a LEAF_SIGNAL_BUFFER in series. A buffer whose loads all stand near it is split in two
 # instead; other drivers with no far group are listed and left to the ECO's flavour swaps. The new cells and their nets then take the leaf patch's way below: legalization with the
-# rest locked, and a route of only the nets that changed. Off with LEAF_SIGNAL_REROUTE = 0.
+# rest locked, and a route of only the nets that changed. Off with LEAF_SIGNAL_REROUTE = 0, and left where no net reaches
+# LEAF_SIGNAL_ROUTE_SLEW.
 proc slow_signal_nets {limit} {
   set found {}
   foreach pin [get_pins -hierarchical *] {
@@ -225,14 +226,21 @@ proc split_signal_net {net near cluster} {
 set slow_signals [slow_signal_nets $::env(LEAF_SIGNAL_SLEW)]
 puts $report [format "signal nets with an input over %.0f ps at %s: %d" $::env(LEAF_SIGNAL_SLEW) \
   $::env(PATCH_CORNER) [dict size $slow_signals]]
+set worst_signal 0.0
 dict for {net list} $slow_signals {
   set worst 0.0
   foreach {pin slew} $list {
     set worst [expr {max($worst, $slew)}]
   }
   puts $report [format "  %s: %d pins, worst %.1f ps" $net [expr {[llength $list] / 2}] $worst]
+  set worst_signal [expr {max($worst_signal, $worst)}]
 }
-if {[dict size $slow_signals] && $::env(LEAF_SIGNAL_REROUTE)} {
+# The split costs a route of the whole block (LEAF_ROUTE_ALL), so it runs only where a net reaches
+# LEAF_SIGNAL_ROUTE_SLEW; nets between the two limits are listed and left.
+if {[dict size $slow_signals] && $worst_signal < $::env(LEAF_SIGNAL_ROUTE_SLEW)} {
+  puts $report [format "worst %.1f ps is under %.0f ps: no net split" $worst_signal $::env(LEAF_SIGNAL_ROUTE_SLEW)]
+}
+if {[dict size $slow_signals] && $::env(LEAF_SIGNAL_REROUTE) && $worst_signal >= $::env(LEAF_SIGNAL_ROUTE_SLEW)} {
   if {![llength $changed]} {
     global_route -start_incremental
   }

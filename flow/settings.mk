@@ -168,6 +168,11 @@ LEAF_REROUTE     = 0
 # 459.1 at FF.
 LEAF_SIGNAL_SLEW    = 280
 LEAF_SIGNAL_BUFFER  = BUFx4
+# The split and its route run only where a net reaches LEAF_SIGNAL_ROUTE_SLEW at PATCH_CORNER: sign-off's
+# 320 ps less 5%, since r24's slow net read 4% more at FF than at TT. Below it the nets are listed. r28's
+# one net over 280 ps, net4557, read 297.8 ps at TT (sign-off's worst signal slew 294.9 ps at SS), and the route
+# that the split needs took 1 h 52 min on r27.
+LEAF_SIGNAL_ROUTE_SLEW = 305
 # On r24's routed database the route of the split nets walked the whole die, stood at 2,503 violations
 # at 90% of its first iteration after 34 minutes, and stopped on a pin without access (DRT-1231) of an
 # untouched net; the stage's next attempt takes that net's wires off as well (7_patch_blocked.txt). The
