@@ -396,8 +396,12 @@ lists the slow pins, changes nothing and only extracts.
   wire is taken off after the split and the block is routed again from the
   global routes, as the route stage routes it: a second detailed route,
   which on ``r27`` took 1 h 52 min and ended its eighth iteration with no
-  violation (33,897 after the first, 129 after the fourth). The settings are
-  named ``LEAF_``, so that only this stage's stamp holds them.
+  violation (33,897 after the first, 129 after the fourth). So the split and
+  its route run only where a net reaches ``LEAF_SIGNAL_ROUTE_SLEW`` (305 ps
+  at TT, sign-off's 320 ps less 5%, since ``r24``'s slow net read 4% more at
+  FF than at TT); nets between the two marks are listed. ``r28``'s one such
+  net, ``net4557``, read 297.8 ps at TT. The settings are named ``LEAF_``,
+  so that only this stage's stamp holds them.
 - The split is made on the routed database because that is where the
   slews that sign-off reads are known. On ``r24``'s final database the three
   slow nets read 2.5 to 2.6 times their placement-estimated slew at SS;
@@ -432,9 +436,18 @@ parasitics.
 - Swaps between flavours keep each cell's outline and pins, so the routed
   wires stand. First, a register that an input's path reaches with less
   than the setup margin is clocked later where its leaf buffer takes the
-  next slower flavour (``skew_ports_by_flavour``, LVT to RVT): the swap
-  stays where the endpoint gains and no data pin of a register on that leaf
-  falls below its margin (hold on inputs, setup on outputs). A clock gate
+  next slower flavour (``skew_ports_by_flavour``, LVT to RVT), and where
+  the leaf is already RVT or the endpoint is still short, the buffers above
+  it, up to three buffers from the register (``SKEW_LEVELS``): a swap stays
+  where the endpoint gains, no data pin of a register under the buffer falls
+  below its floor (setup on outputs at the setup margin, hold on inputs at
+  ``SKEW_HOLD_FLOOR``, 0 ps, since the hold swaps follow), no port register
+  under it passes 45 ps after its clock's mean at SS or FF
+  (``SKEW_PORT_WINDOW``) and no macro is under it. On ``r28`` the recall
+  unit's ``write_row[3]`` stood 24 ps before the mean at SS behind an RVT
+  skew buffer, and its path from ``evt_valid`` missed by 12.2 ps after the
+  leaf swaps; the leaf's own driver and the row buffer above it took it
+  from -12.2 to +4.4 ps (``runs/r28_new_rtl.rst``). A clock gate
   whose enable is short of the setup margin is clocked later the same way:
   the buffers above it that clock nothing else take the next slower flavour,
   nearest first, where the enable gains, the other endpoints' worst setup
@@ -448,9 +461,10 @@ parasitics.
   from +1.1 to +9.0 ps and the other endpoints' worst setup from -14.6 to
   -6.4 ps, and the stage ended at -6.4 ps on one endpoint with hold at
   +11.1 and +9.0 ps at SS and FF (it had ended at -14.6 ps on 11).
-  Setup then swaps cells on each failing path to the next faster
-  flavour, from the endpoint back, where hold at the cell stays over its
-  margin. Nets whose slew passes 288 ps (sign-off's 320 ps less a 10%
+  Setup then swaps the capturing register and the cells on each failing
+  path to the next faster flavour, from the endpoint back, where hold at the
+  cell stays over its margin; an SLVT register sets up sooner (3.4 ps on
+  ``write_row[3]``). Nets whose slew passes 288 ps (sign-off's 320 ps less a 10%
   margin) get their driver swapped to the next faster flavour, which drives
   about 13% harder (``BUFx2`` at SS), where the net's slew falls and hold at
   the driver keeps its margin; tie cells have one flavour. On the ``r07``

@@ -1,4 +1,4 @@
-export $(filter CTS_% ROUTE_% PATCH_% LEAF_% ECO_% FINISH_%,$(.VARIABLES))
+export $(filter CTS_% ROUTE_% PATCH_% LEAF_% ECO_% SKEW_% FINISH_%,$(.VARIABLES))
 
 KLAYOUT = klayout
 VIEWS   = $(BUILD)/views
@@ -35,7 +35,7 @@ $(BUILD)/patch.inputs: $(BUILD)/7_route.odb FORCE
 	$(call stamp,PLACE CTS ROUTE PATCH LEAF,$< $(BUILD)/7_route.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
 	  flow/stage.tcl flow/clock_leaves.tcl flow/port_window.tcl flow/patch.tcl $(SDC))
 $(BUILD)/eco.inputs: $(BUILD)/7_patch.odb FORCE
-	$(call stamp,PLACE CTS ROUTE ECO,$< $(BUILD)/7_patch.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
+	$(call stamp,PLACE CTS ROUTE ECO SKEW,$< $(BUILD)/7_patch.spef flow/common.tcl flow/checks.tcl flow/clock_balance.tcl \
 	  flow/stage.tcl flow/eco.tcl $(SDC))
 $(BUILD)/finish.inputs: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,PLACE FINISH,$< flow/common.tcl flow/checks.tcl flow/stage.tcl flow/finish.tcl $(SDC))

@@ -104,8 +104,10 @@ proc path_drivers {path_end} {
   return $names
 }
 
-# Swaps cells on each failing setup path to the next faster flavour, from the endpoint back, until the
-# endpoint meets the margin, keeping each swap only where hold at its pin stays over the hold margin.
+# Swaps the capturing register and the cells on each failing setup path to the next faster flavour, from
+# the endpoint back, until the endpoint meets the margin, keeping each swap only where hold at its pin
+# stays over the hold margin. A faster register sets up sooner: write_row[3] of r28's recall unit, from
+# LVT to SLVT, 3.4 ps.
 # repair_timing's own Vt swap works through the incremental router, which took the detailed wires off
 # the nets of the swapped cells in r07. Returns the number of cells swapped.
 proc repair_setup_by_flavour {setup_margin hold_margin rounds} {
@@ -118,7 +120,7 @@ proc repair_setup_by_flavour {setup_margin hold_margin rounds} {
     }]
     set count 0
     foreach names $paths {
-      foreach name [lrange $names 1 end] {
+      foreach name $names {
         if {[get_property [sta::find_pin [lindex $names 0]] slack_max] >= $setup_margin} break
         set pin [sta::find_pin $name]
         if {$pin eq "NULL"} continue
@@ -253,14 +255,43 @@ proc repair_slew_by_flavour {limit hold_margin rounds} {
   return $swapped
 }
 
-# A register that an input's path reaches with less setup slack than the margin is clocked later where the
-# leaf buffer that clocks it takes the next slower flavour, which keeps its outline and wires. An input's
-# budget counts from the mean arrival, and in r21 the RLS engine's control registers stood about 35 ps
-# before it at global route, at the early end of their branch, with the data paths from evt_valid SLVT
-# from the port on (runs/r21_level_trial.rst). A swap stays where the endpoint's slack rises and no pin
-# of a register on that leaf falls below its margin (hold on inputs, setup on outputs) or, where it was
-# below already, any further. Returns the number of leaf buffers swapped.
-proc skew_ports_by_flavour {setup_margin hold_margin} {
+# The cells that a clock buffer or gate drives, through further buffers and gates: registers and macros.
+proc clocked_below {inst} {
+  set found {}
+  set nets [list [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [loads_of $net] {
+      set load [$iterm getInst]
+      if {[is_buffer $load]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[is_gate $load]} {
+        lappend nets [[$load findITerm GCLK] getNet]
+      } else {
+        lappend found $load
+      }
+    }
+  }
+  return $found
+}
+
+# A register that an input's path reaches with less setup slack than the margin is clocked later where a
+# clock buffer above it takes the next slower flavour, which keeps its outline and wires: the leaf
+# buffer that clocks it first, then the buffers above that one, up to SKEW_LEVELS buffers, for as
+# long as the endpoint stays under the margin. An input's budget counts from the mean arrival, and in
+# r21 the RLS engine's control registers stood about 35 ps before it at global route, at the early end
+# of their branch, with the data paths from evt_valid SLVT from the port on (runs/r21_level_trial.rst).
+# In r28 the recall unit's write_row and write_col registers stood 24 ps before the mean at SS after
+# the route, behind a leaf skew buffer already in the slowest flavour, and their paths from evt_valid
+# missed by up to 12.2 ps after the leaf swaps. A swap stays where the endpoint's slack rises, no pin of
+# a register under the buffer falls below its floor (hold on inputs, setup on outputs) or, where it was
+# below already, any further, no port register under it passes SKEW_PORT_WINDOW after the mean at a
+# corner, and no macro is under it. The hold floor is SKEW_HOLD_FLOOR, under ECO_HOLD_MARGIN, since
+# the hold repair below follows and takes such pins back to the margin: on r28 the buffer above the
+# recall unit's leaf took write_row[3] from -3.8 to +7.9 ps and the scan path into write_row[1] from
+# 10.0 to 6.6 ps of hold. Returns the number of clock buffers swapped.
+proc skew_ports_by_flavour {setup_margin hold_floor levels window} {
   set inputs [lmap port [all_inputs] {
     expr {[get_full_name $port] in [concat scan_en $::env(PLACE_CLOCK_PORTS)] ? [continue] : $port}
   }]
@@ -270,6 +301,19 @@ proc skew_ports_by_flavour {setup_margin hold_margin} {
     if {[[$path_end pin] instance] eq "NULL" || [sta::time_sta_ui [$path_end slack]] >= $setup_margin} continue
     lappend ends [get_full_name [$path_end pin]]
   }
+  if {![llength $ends]} {
+    return 0
+  }
+  set ports {}
+  foreach pin [port_registers] {
+    dict set ports [[sta::sta_to_db_inst [$pin instance]] getName] 1
+  }
+  set means {}
+  foreach clock [all_clocks] {
+    foreach corner $::env(CTS_CORNERS) {
+      dict set means [get_name $clock] $corner [mean_clock_arrival [get_name $clock] $corner]
+    }
+  }
   set swapped 0
   set tried {}
   foreach end $ends {
@@ -277,48 +321,74 @@ proc skew_ports_by_flavour {setup_margin hold_margin} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
     set net [[$inst findITerm CLK] getNet]
-    set leaf [driver_of $net]
-    if {$leaf eq "" || ![is_buffer $leaf] || [dict exists $tried [$leaf getName]]} continue
-    dict set tried [$leaf getName] 1
-    set master [slower_master $leaf]
-    if {$master eq ""} continue
-    # The registers' data pins: hold on inputs, setup on outputs, before the swap.
-    set pins {}
-    foreach load [loads_of $net] {
-      set reg [$load getInst]
-      foreach iterm [$reg getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-        set data [sta::find_pin "[$reg getName]/[[$iterm getMTerm] getName]"]
-        if {$data eq "NULL" || [sta::is_clock $data]} continue
-        set side [expr {[$iterm isOutputSignal] ? "slack_max" : "slack_min"}]
-        set value [get_property $data $side]
-        if {[string is double -strict $value]} {
-          lappend pins [list [get_full_name $data] $side $value]
+    for {set level 0} {$level < $levels} {incr level} {
+      if {[get_property $pin slack_max] >= $setup_margin} break
+      set buffer [driver_of $net]
+      if {$buffer eq "" || ![is_buffer $buffer]} break
+      set net [[$buffer findITerm A] getNet]
+      if {[dict exists $tried [$buffer getName]]} continue
+      dict set tried [$buffer getName] 1
+      set master [slower_master $buffer]
+      if {$master eq ""} continue
+      set below [clocked_below $buffer]
+      if {[llength [lmap cell $below { expr {[[$cell getMaster] isBlock] ? $cell : [continue]} }]]} continue
+      # The registers' data pins: hold on inputs, setup on outputs, before the swap.
+      set pins {}
+      foreach reg $below {
+        foreach iterm [$reg getITerms] {
+          if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+          set data [sta::find_pin "[$reg getName]/[[$iterm getMTerm] getName]"]
+          if {$data eq "NULL" || [sta::is_clock $data]} continue
+          set side [expr {[$iterm isOutputSignal] ? "slack_max" : "slack_min"}]
+          set value [get_property $data $side]
+          if {[string is double -strict $value]} {
+            lappend pins [list [get_full_name $data] $side $value]
+          }
         }
       }
-    }
-    set before [get_property $pin slack_max]
-    set old [[$leaf getMaster] getName]
-    set touch [$leaf isDoNotTouch]
-    $leaf setDoNotTouch 0
-    replace_cell [sta::find_instance [$leaf getName]] $master
-    set keep [expr {[get_property $pin slack_max] > $before}]
-    foreach item $pins {
-      lassign $item name side value
-      set limit [expr {$side eq "slack_max" ? $setup_margin : $hold_margin}]
-      set now [get_property [sta::find_pin $name] $side]
-      if {[string is double -strict $now] && $now < $limit && $now < $value} {
-        set keep 0
-        break
+      set before [get_property $pin slack_max]
+      set old [[$buffer getMaster] getName]
+      set touch [$buffer isDoNotTouch]
+      $buffer setDoNotTouch 0
+      replace_cell [sta::find_instance [$buffer getName]] $master
+      set keep [expr {[get_property $pin slack_max] > $before}]
+      set why [expr {$keep ? "" : ", no gain"}]
+      foreach item $pins {
+        lassign $item name side value
+        set limit [expr {$side eq "slack_max" ? $setup_margin : $hold_floor}]
+        set now [get_property [sta::find_pin $name] $side]
+        if {[string is double -strict $now] && $now < $limit && $now < $value} {
+          set keep 0
+          set why [format ", %s %s from %.1f to %.1f ps" $name [expr {$side eq "slack_max" ? "setup" : "hold"}] $value $now]
+          break
+        }
       }
+      set latest -1e9
+      foreach reg $below {
+        if {!$keep || ![dict exists $ports [$reg getName]]} continue
+        set clock_pin [sta::find_pin "[$reg getName]/CLK"]
+        dict for {clock times} [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] {
+          foreach corner $::env(CTS_CORNERS) {
+            set offset [expr {[sta::time_sta_ui [dict get $times $corner]] - [dict get $means $clock $corner]}]
+            set latest [expr {max($latest, $offset)}]
+          }
+        }
+      }
+      if {$latest > $window} {
+        set keep 0
+        set why [format ", a port register %.1f ps after the mean" $latest]
+      }
+      set line [format "  %s (%d registers) to %s: %s from %.1f to %.1f ps" [$buffer getName] [llength $below] \
+                  $master $end $before [get_property $pin slack_max]]
+      if {$keep} {
+        puts $::report "$line, latest port register [format %.1f $latest] ps after the mean"
+        incr swapped
+      } else {
+        puts $::report "$line, put back$why"
+        replace_cell [sta::find_instance [$buffer getName]] $old
+      }
+      $buffer setDoNotTouch $touch
     }
-    if {$keep} {
-      puts [format "  %s to %s: %s from %.1f to %.1f ps" [$leaf getName] $master $end $before [get_property $pin slack_max]]
-      incr swapped
-    } else {
-      replace_cell [sta::find_instance [$leaf getName]] $old
-    }
-    $leaf setDoNotTouch $touch
   }
   return $swapped
 }
@@ -402,8 +472,9 @@ proc outlines {} {
 
 set outlines [outlines]
 global_route -start_incremental
-set skewed [skew_ports_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
-puts $report "port capture skew: $skewed leaf clock buffers to a slower flavour"
+set skewed [skew_ports_by_flavour $::env(ECO_SETUP_MARGIN) $::env(SKEW_HOLD_FLOOR) $::env(SKEW_LEVELS) \
+  $::env(SKEW_PORT_WINDOW)]
+puts $report "port capture skew: $skewed clock buffers to a slower flavour"
 set delayed [delay_gates_by_flavour $::env(ECO_SETUP_MARGIN)]
 puts $report "clock-gate enables: $delayed clock buffers above gates to a slower flavour"
 set sped [repair_setup_by_flavour $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_ROUNDS)]

@@ -203,6 +203,15 @@ ECO_SLEW_ROUNDS  = 3
 ECO_CAP_MARGIN   = 10
 ECO_HOLD_ROUNDS  = 20
 ECO_SETUP_ROUNDS = 20
+# Clock buffers that the ECO's port capture skew may slow, from a register's leaf up, and how far after
+# its clock's mean (ps) a port register may then stand: sign-off's 50 ps, less 5, as the patch stage's
+# window. Named SKEW_ so that only the ECO stage's stamp holds them: the global-route stage's holds the
+# ECO settings.
+SKEW_LEVELS      = 3
+SKEW_PORT_WINDOW = 45
+# Hold slack (ps) that those swaps leave on the registers' inputs; the hold repair that follows brings
+# them back to ECO_HOLD_MARGIN.
+SKEW_HOLD_FLOOR  = 0
 # The repair that needs new wires routes the whole block again (flow/eco.tcl), so it is off
 ECO_REROUTE      = 0
 

@@ -156,6 +156,8 @@ if {$part eq "block"} {
   set inputs [dict size [dict get $figures nominal inputs]]
   set outputs [dict size [dict get $figures nominal outputs]]
   verdict 1 "$inputs inputs and $outputs outputs of the block timed at $corner, in $figures_file"
+  # The block session ends here: the views are read in a fresh one.
+  exit 0
 }
 
 # VIEWS AS THE TOP READS THEM
