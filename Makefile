@@ -32,10 +32,13 @@ place:     $(BUILD)/5_place.odb
 COMMON_SETTINGS = DESIGN PLATFORM_DIR MACROS SIGNAL_LAYERS CLOCK_LAYERS VT_BASE VT_FAST VT_LOW_LEAK DONT_USE
 settings_of = $(foreach name,$(COMMON_SETTINGS) $(sort $(foreach prefix,$(1),$(filter $(prefix)_%,$(.VARIABLES)))),$(name)=$($(name)))
 
+# Each make writes through a file of its own (by the shell's process id), so that two makes in one build
+# folder do not race on it: in r28 a views make and a sign-off make at once did, and one of them took the
+# synthesis stamp for changed.
 define stamp
 	@mkdir -p $(@D) $(REPORTS) $(LOGS)
-	@{ sha256sum $(2); echo '$(call settings_of,$(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(2); echo '$(call settings_of,$(1))'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(BUILD)/synth.inputs: FORCE
