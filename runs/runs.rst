@@ -311,18 +311,31 @@ clocks and says little. Overflow and DRC come with routing.
      - 0
      - 100,013
      - 15,084
-   * - ``r28_new_rtl``
-     - ``aeccb24`` to ``fa127e4`` (clean clone, twelve threads)
-     - global route; detailed route running
-     - -14.8 (SS, global route, repaired)
-     - -35.3
-     - +12.5 (FF, global route)
+   * - ``r28_new_rtl`` (first pass)
+     - ``aeccb24`` to ``e5b4c3d`` (clean clone, twelve threads), the
+       patch stage's route off on make's command line
+     - sign-off: slack open, setup 3 of 33,912 endpoints at SS
+     - -11.7 (SS, sign-off)
+     - -18.3
+     - +6.5 (FF, sign-off)
      - 0
-     -
+     - 0
+     - 98,007
+     - 14,916
+   * - ``r28_new_rtl``
+     - the same clone at ``6943ca0``, from the patch stage
+     - sign-off: ``SIGNOFF PASS`` (27 checks)
+     - +4.5 (SS, sign-off)
+     - 0
+     - +6.5 (FF, sign-off)
+     - 0
+     - 0
      - 98,007
      - 14,916
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r27`` (``signoff run ... --record`` in its
 scratch clone, where the lock was not at hand and the lock check read not
-applicable); the release run compared them with the lock at hand.
+applicable); the release run compared them with the lock at hand. The one
+that ``r28``'s sign-off run wrote was lost with its scratch clone when the
+machine was replaced (``r28_new_rtl.rst``).
