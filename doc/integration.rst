@@ -4,9 +4,9 @@ FJORD-PIMC integration notes
 ``fjord_pimc`` is one flat hard block. The radio-unit top carries four
 instances, one per receive branch, and all four share one set of views. These
 notes give what the top needs to place, connect, power and time them. Every
-figure comes from ``r27`` (``runs/r27_patch.rst``), the committed flow in
-the clean clone of ``r24``, which signs off (``SIGNOFF PASS``), unless another
-run is named; the last section says what the sign-off does not cover. Timing through the
+figure comes from ``r28`` (``runs/r28_new_rtl.rst``), the RTL of
+``aeccb24`` laid out by the committed flow from an empty checkout, which signs
+off (``SIGNOFF PASS``), unless another run is named; the last section says what the sign-off does not cover. Timing through the
 SRAMs rests on their typical-only models with a 10% derate, and their power
 is an assumed figure, so every figure that depends on them is an estimate.
 
@@ -46,8 +46,9 @@ ranges, that the supply pins are in the LEF alone, that the abstract has the
 layout's outline and pin shapes, and that every Liberty setup, hold and
 clock-to-output figure matches the block's own port path at that corner within
 5 ps, bit by bit. It does not read the GDS, the SPEF or the SDC views. On the
-views of ``r27`` it passes, with the worst arc 2.2 ps from the block's own
-path at SS and 1.9 ps at FF (``r24``: 2.1 and 1.9 ps; ``r09``: 1.5 and 1.4 ps). On ``r08``'s views it failed: both Liberty
+views of ``r28`` it passes, with the worst arc 3.9 ps from the block's own
+path at SS and 5.0 ps at FF, both on ``evt_done``'s clock-to-output, the FF
+one at the tolerance (``r27``: 2.2 and 1.9 ps; ``r09``: 1.5 and 1.4 ps). On ``r08``'s views it failed: both Liberty
 files carried ``VDD`` and ``VSS`` as signal inputs, and the clock-to-output
 tables counted the 5 fF port load twice (8.2 ps late at SS). ``make views``
 now removes the supply pins from the models and takes the load out of the
@@ -56,7 +57,7 @@ parasitics before it writes them.
 The Liberty models carry no on-chip variation, and they give one, the latest,
 clock-to-output figure. Against the block's own paths with the sign-off's 5%
 derates (and the views' ideal drivers), ``make check-views`` measured on
-``r27``:
+``r28``:
 
 .. list-table::
    :header-rows: 1
@@ -65,17 +66,17 @@ derates (and the views' ideal drivers), ``make check-views`` measured on
      - SS
      - FF
    * - input setup
-     - 52.2 ps (``ref_b_valid``)
-     - 31.1 ps
+     - 42.2 ps (``ul_valid``)
+     - 26.9 ps
    * - input hold
-     - 45.8 ps (``ref_b_data[17]``)
-     - 26.4 ps
+     - 40.8 ps (``evt_data[27]``)
+     - 23.4 ps
    * - latest clock to output
-     - 46.0 ps (``evt_done``)
-     - 26.8 ps
+     - 44.4 ps (``evt_done``)
+     - 28.2 ps
    * - earliest clock to output, below the Liberty's figure
-     - 94.6 ps (``ahb_hresp``)
-     - 47.6 ps
+     - 87.6 ps (``ahb_hresp``)
+     - 49.0 ps
 
 The top's own 5% derate on cell delays adds about as much to the
 clock-to-output arcs (about 37 ps on 740 ps at SS, read on ``r09``). It does not reach the input
@@ -165,15 +166,15 @@ its nearest VDD feed point.
 
 The specification allows 3% static IR drop per rail. The drops of the two
 levels add, so the block takes 1.0% at the M7/M8 crossings and leaves 2.0% to
-the top's M8, M9 and bumps. In ``r27`` the block's worst drop was 0.538% of
-the supply on VSS and 0.440% on VDD (sign-off, fed at those crossings), an
-estimate that rests on the macro figures below (``r24``: 0.531%; ``r09``: 0.718%; ``r08``, on
-the earlier grid: 1.047% on VDD).
+the top's M8, M9 and bumps. In ``r28`` the block's worst drop was 0.407% of
+the supply on VDD and 0.393% on VSS (sign-off, fed at those crossings), an
+estimate that rests on the macro figures below (``r27``: 0.538%; ``r09``:
+0.718%; ``r08``, on the earlier grid: 1.047% on VDD).
 
 For the top's IR analysis the macros are counted at these assumed figures,
-18.0 mW an instance. Sign-off put the whole instance at 39.4 mW in ``r27``
+18.0 mW an instance. Sign-off put the whole instance at 39.3 mW in ``r28``
 (typical corner, workload activity, macros included at these figures;
-``r09``: 39.0 mW).
+``r27``: 39.4 mW).
 
 .. list-table::
    :header-rows: 1
@@ -212,19 +213,21 @@ the spread.
      - registers after the pin, FF
      - mean at SS, TT, FF (sign-off)
    * - ``core_clk``
-     - 574.0 to 688.7 ps
-     - 318.3 to 423.3 ps
-     - 634.2, 463.7, 365.7 ps
+     - 513.7 to 601.5 ps
+     - 290.7 to 357.4 ps
+     - 559.4, 411.0, 325.6 ps
    * - ``ahb_hclk``
-     - 130.1 to 138.4 ps
-     - 76.7 to 81.5 ps
-     - 133.9, 98.8, 78.8 ps
+     - 144.9 to 155.6 ps
+     - 85.1 to 92.9 ps
+     - 149.4, 110.4, 88.3 ps
 
 The ranges are the flow's, on the routed and extracted database before the
 ECO; the means are sign-off's. The registers on the block's ports must lie
-within 50 ps of that mean (5% of the core period). In ``r27`` the worst was
-45.5 ps at SS (sign-off; 44.8 at TT, 44.1 at FF), from -37.1 to +45.5 ps
-about the mean at SS on the routed database before the ECO.
+within 50 ps of that mean (5% of the core period). In ``r28`` the worst was
+42.1 ps at SS (sign-off; 35.4 at TT, 31.8 at FF), from -41.2 to +42.1 ps
+about the mean at SS on the routed database before the ECO; the ECO's clock
+swaps put none of the port registers that they delay more than 40.1 ps after
+it.
 
 Note that with ideal clocks OpenSTA takes the Liberty's clock tree delay off
 every arc of the instance ("macro clock tree delay"), as if the top's tree
@@ -308,8 +311,8 @@ Scan
 
 The block has ``SCAN_CORE_CHAINS`` chains on ``core_clk`` and
 ``SCAN_FABRIC_CHAINS`` on ``ahb_hclk``, and the fabric chain takes the highest
-index of ``scan_in`` and ``scan_out``. In ``r27`` that is twelve core chains
-of 1,369 to 1,373 flops and one fabric chain of 101 on ``scan_in[12]`` and
+index of ``scan_in`` and ``scan_out``. In ``r28`` that is twelve core chains
+of 1,372 flops and one fabric chain of 134 on ``scan_in[12]`` and
 ``scan_out[12]``. The build's scan chains report gives each chain's order,
 and ``make scan-flush`` each chain's polarity.
 
@@ -325,9 +328,9 @@ and ``make scan-flush`` each chain's polarity.
 What is not signed off
 ----------------------
 
-``r27`` passes the sign-off (``SIGNOFF PASS``, 27 checks in its clone and
-29 in the release run with the lock compared), and every project report
-passes. What that does not cover:
+``r28`` passes the sign-off (``SIGNOFF PASS``, 27 checks in its clone, where
+the lock was not at hand), and every project report passes. What that does
+not cover:
 
 .. list-table::
    :header-rows: 1
@@ -338,17 +341,18 @@ passes. What that does not cover:
      - typical-only models with a 10% derate and assumed power figures; every
        figure through the SRAMs is an estimate
    * - size
-     - 100,013 routed cells against the requirements' estimate of about
+     - 98,007 routed cells against the requirements' estimate of about
        49,000; the specification's size section gives the reasons
    * - a clean rebuild
-     - ``r27`` ran from the patch stage on in ``r24``'s clean clone, whose
-       earlier stages had unchanged stamps; a whole build from an empty
-       checkout of the release commit was not run
+     - ``r28`` ran from an empty checkout through detailed route at
+       ``aeccb24`` to ``fa127e4``, and its patch, ECO and finish stages ran
+       again at ``6943ca0``; a whole build from an empty checkout of one
+       commit has not finished
    * - margins for flat timing at the top
-     - the block was timed alone: hold +9.3 ps at FF is all the margin
+     - the block was timed alone: hold +6.5 ps at FF is all the margin
        that flat timing at the top may take, and the port registers stand
-       4.5 ps inside the 50 ps window at SS
+       7.9 ps inside the 50 ps window at SS
 
 The pin spans above come from ``r09``'s views; the floorplan script and the
 ports have not changed since, and ``make check-views`` found the same pins
-on each edge of ``r27``'s LEF.
+on each edge of ``r28``'s LEF.

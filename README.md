@@ -10,69 +10,102 @@ of a carrier event. The block is hardened flat in ASAP7 as `fjord_pimc`, with
 six SRAM macros, at 1.0 GHz on the core clock (SS, 0.63 V, 100 C) and 400 MHz
 on the AHB-Lite fabric clock.
 
-![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r27.png)
+![Routed fjord_pimc, metal M2 to M7, from the flow's layout-image target.](runs/layout_r28.png)
 
-The picture is the routed layout of `r27`; `runs/layout_r24.png`,
+The picture is the routed layout of `r28`; `runs/layout_r27.png`, `runs/layout_r24.png`,
 `runs/layout_r21.png` and `runs/layout_r09.png` are earlier passes', and
 `runs/placement.png` shows the fifth pass's placement by unit.
 
-**The RTL at `HEAD` is not signed off yet.** The RTL is frozen at `aeccb24`
-with `NUM_COEF` at 12 (`runs/rtl_freeze.rst`). That commit mends four faults
-of the previous freeze, `b6fe0fb`, that showed at the ports: a second hit
-just after a recall's `evt_done` cut the narrowing of the recalled set short,
-a transfer caught by a fabric reset behind another one launched with the bus
-values driven after the reset, a `COEF` read just after a blend step's swap
-returned an older set at 14 and 16 coefficients, and a save command meeting
-an event in one cycle gave an outcome that fits neither order. Each has a
-bench run that fails on `b6fe0fb` and passes on `aeccb24` (`recall_rehit`,
-`reset_fabric_bus`, `ramp_read`, `save_event`). Bench, coverage and mutants
-pass on `0e6ee65`, which adds them.
+The RTL is frozen at `aeccb24` with `NUM_COEF` at 12 (`runs/rtl_freeze.rst`).
+That commit mends four faults of the previous freeze, `b6fe0fb`, that showed
+at the ports: a second hit just after a recall's `evt_done` cut the
+narrowing of the recalled set short, a transfer caught by a fabric reset
+behind another one launched with the bus values driven after the reset, a
+`COEF` read just after a blend step's swap returned an older set at 14 and
+16 coefficients, and a save command meeting an event in one cycle gave an
+outcome that fits neither order. Each has a bench run that fails on
+`b6fe0fb` and passes on `aeccb24` (`recall_rehit`, `reset_fabric_bus`,
+`ramp_read`, `save_event`). Bench, coverage and mutants pass on `0e6ee65`,
+which adds them.
 
-The new RTL is being laid out from an empty checkout as `r28` (twelve
-threads). Synthesis gave 84,147 cells, and global route ended at -14.8 ps of
-setup at SS (flow constraints, global-route parasitics) with the uplink port
-registers of one leaf up to 51.9 ps early of the mean, so the patch stage
-now gives such registers delay buffers on the routed database
-(`flow/port_window.tcl`). Until `r28` signs off, the layout figures in the
-table are those of `r27`, the signed-off layout of `b6fe0fb`
-(`runs/r27_patch.rst`): `SIGNOFF PASS` with 27 checks passed and every
-project report passing. Release 1.0 (`runs/release.rst`, commit `624687d`)
-hands over `r27`'s views, which do not carry the four mends.
+**The frozen RTL's layout, `r28`, signs off.** It was built from an empty
+checkout at twelve threads through detailed route (`runs/r28_new_rtl.rst`);
+the patch, ECO and finish stages then ran again at `6943ca0`, with the
+committed settings, on that route. `make signoff SIGNOFF_ARGS=--record`
+there reads `SIGNOFF PASS` with 27 checks passed
+(`runs/r28/signoff_console.txt`; the lock is not at hand in that clone and
+reads not applicable), and every project report passes
+(`runs/r28/project_reports.txt`). `make views` rebuilt the views from that
+database and `make check-views` read them back. The layout figures in the
+table are `r28`'s. Release 1.0 (`runs/release.rst`, commit `624687d`)
+handed over the views of `r27`, the layout of `b6fe0fb`, which do not carry
+the four mends; no release of `r28` has been run.
 
-Open: `r28` is not finished; the four new runs stand as an extra bench,
-which the sign-off's coverage and mutant checks run, but its bench check,
-its netlist simulations and a release run do not; the SRAM views are
-typical-only with a 10% derate and assumed power, so figures through them
-are estimates; the block has about twice the requirements' estimated cell
-count (the specification's size section).
+The first pass of `r28` missed setup by 11.7 ps at SS on the `evt_valid`
+paths into the recall unit. The ECO's port capture skew now slows the clock
+buffers above such a register's leaf, not only the leaf (`5fe819a`), which
+took those paths to +4.5 ps at sign-off without a new cell or wire.
+
+The machine was replaced on 29 December, and `r28`'s scratch clone and
+build folder were lost with it, its `runs/signoff.csv` among them (the
+committed one still holds `r27`'s figures). `r29`, a whole build of
+`6b4963f` from an empty checkout at twelve threads, is running to rebuild it
+from committed files; its synthesis gave the same 84,147 cells as `r28`'s.
+
+The repairs of earlier layouts that `r28` does not need are general repairs
+of the flow rather than patches of one layout, so they stay in the flow's
+scripts, inside the build, and run at `HEAD`: the patch stage's signal split
+and its route of the whole block, which made `r27`, now run only where a net
+reaches 305 ps at TT (`f74c29f`; `r28`'s worst read 297.8 ps), and the patch
+stage's leaf split (`LEAF_REROUTE`) and the ECO's rerouting repair
+(`ECO_REROUTE`) are off by their settings. `runs/r27/estimate_vs_extracted.tcl`,
+a read-only probe outside the build and CI, ran on `r24`'s final database at
+`624687d`.
+
+Open:
+
+- no whole build from an empty checkout of one commit has finished: `r28`'s
+  stages up to detailed route ran at `aeccb24` to `fa127e4`, whose later
+  commits change no input of those stages (their stamps held), and its later
+  stages at `6943ca0`; `r29` is that build;
+- the four new runs stand as an extra bench, since `design.json` takes twelve
+  runs at most: the sign-off's coverage and mutant checks run them, but its
+  bench check and its netlist simulations do not;
+- hold at FF is +6.5 ps at sign-off (+10.0 ps in the flow), and flat timing
+  at a top took 4 to 6 ps from a block's hold elsewhere; the worst view arc
+  at FF differs from the block's path by 5.0 ps (`evt_done`), at the views
+  check's tolerance;
+- the SRAM views are typical-only with a 10% derate and assumed power, so
+  figures through them are estimates, and the block has about twice the
+  requirements' estimated cell count (the specification's size section).
 
 | target | limit | measured | from | state |
 |---|---|---|---|---|
-| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | the same run at `0e6ee65` | met |
-| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | the same run at `0e6ee65` | met |
-| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | the same run at `0e6ee65` | met |
-| bit-exact against the model | every run | 16 of 16 bench items pass on RTL, and the four runs of the extra bench | `signoff run --only lock,design,bench,coverage,mutants` at `0e6ee65` | met |
-| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | the same run at `0e6ee65` | met |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | the same run at `0e6ee65` | met |
-| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r27` | met |
-| setup at SS, OCV 5% | no negative slack | +5.6 ps at SS (func), +125.8 ps at TT, +184.9 ps at FF; shift +542.8 ps at SS (`r24`: +9.0 ps at SS) | sign-off `r27` | met |
-| hold at SS, TT, FF | no negative slack | +23.1 ps at SS, +17.1 ps at TT, +9.3 ps at FF (func and shift) | sign-off `r27` | met |
-| accumulate loops | close in one cycle at 1.0 GHz | +689.3 ps at SS, extracted | `make acc-loops` on `r27` | met |
-| clock-pin slew | 60 ps at TT | 32.3 ps, none of 16,564 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r27` | met |
-| port-register skew | 50 ps (sign-off) | 45.5 ps at SS, 44.8 ps at TT, 44.1 ps at FF | sign-off `r27` | met |
-| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 303.9 ps at SS, 275.3 at TT, 276.7 at FF, none over (`r24`: 439.7 ps at SS on `net6542`); load 18.4 fF of 23.04 at FF; no fanout limit set | sign-off `r27` | met |
-| SLVT share | at most 28% of cells | 0.56% of 100,013 | `make slvt-share` on `r27` | met |
-| static IR drop | 3% per rail (block share 1.0%) | 0.538% of the supply on VSS, 0.440% on VDD, fed at the M7/M8 crossings | sign-off `r27` and `make ir-share` | met |
-| idle to full-load power | at most 15% | 8.61% (1.688 against 19.593 mW, extracted, clock tree included) | `make power-ratio` on `r27` | met |
-| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r27` | met |
-| scan flush | every chain flushes | 13 of 13 chains | `make scan-flush` on `r27` | met |
-| scan chains | under 1,500 flops | 12 core chains of 1,369 to 1,373, one fabric chain of 101 | the committed placement (`r24`, which `r27` keeps), floorplan check | met |
-| size | about 49,000 placed cells (an estimate) | 86,041 after the tree stage's balance, 100,013 routed (83,998 from synthesis, locked limit 98,000; sign-off counts 78,920 without buffers and ties) | `r24` (tree stage), `r27` (routed) | see the specification's size section |
-| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r27` | met |
-| routing | no violation, no open | 0 router violations, 0 of 100,876 signal nets open | sign-off `r27` | met |
-| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r27` | met |
-| equivalence, crossings | pass | pass | sign-off `r27` | met |
-| views read back | LEF, Liberty and netlist agree with the block | within 2.2 ps at SS and 1.9 ps at FF (limit 5 ps) | `make views` and `make check-views` on `r27` | met |
+| throughput | at most 8 cycles a sample | 8 (`bench_cycles_per_sample`, passes with a real estimate only) | sign-off `r28` | met |
+| uplink to cleaned output | at most 25 cycles | 16 (`bench_latency_cycles`) | sign-off `r28` | met |
+| event to reseeded state | at most 280 cycles | 160 (`bench_reseed_cycles`) | sign-off `r28` | met |
+| bit-exact against the model | every run | 16 of 16 bench items pass on RTL, and the four runs of the extra bench | sign-off `r28`; the extra bench in `signoff run --only lock,design,bench,coverage,mutants` at `0e6ee65` | met |
+| coverage | 90% of lines and branches | 99.1% lines, 97.8% branches | sign-off `r28` | met |
+| mutants | 85% of 30, 70% of 20 in control | 86.7%, 80% | sign-off `r28` | met |
+| netlist simulation | every run on both netlists | 24 of 24 items on the synthesis and final netlists | sign-off `r28` | met |
+| setup at SS, OCV 5% | no negative slack | +4.5 ps at SS (func, `evt_valid` into `cnt_reseed`), +117.6 ps at TT, +183.0 ps at FF; shift +660.9 ps at SS (first pass of `r28`: -11.7 ps at SS) | sign-off `r28` | met |
+| hold at SS, TT, FF | no negative slack | +17.1 ps at SS, +17.4 ps at TT, +6.5 ps at FF (func and shift) | sign-off `r28` | met |
+| accumulate loops | close in one cycle at 1.0 GHz | +667.6 ps at SS, extracted | `make acc-loops` on `r28` | met |
+| clock-pin slew | 60 ps at TT | 38.0 ps, none of 16,598 register clock pins over (`r09`: 131.6 ps, 36 over) | sign-off `r28` | met |
+| port-register skew | 50 ps (sign-off) | 42.1 ps at SS, 35.4 ps at TT, 31.8 ps at FF | sign-off `r28` | met |
+| signal slew, capacitance, fanout | 320 ps and the kit's limits | slew 294.9 ps at SS, 294.4 at TT, 304.4 at FF, none over (`r24`: 439.7 ps at SS on `net6542`); load 18.0 fF of 23.04 at FF; no fanout limit set | sign-off `r28` | met |
+| SLVT share | at most 28% of cells | 0.54% of 98,007 | `make slvt-share` on `r28` | met |
+| static IR drop | 3% per rail (block share 1.0%) | 0.407% of the supply on VDD, 0.393% on VSS, fed at the M7/M8 crossings | sign-off `r28` and `make ir-share` | met |
+| idle to full-load power | at most 15% | 8.94% (1.744 against 19.493 mW, extracted, clock tree included) | `make power-ratio` on `r28` | met |
+| four-state reset | no control output unknown | 18 of 18 known | `make gate-reset` on `r28` | met |
+| scan flush | every chain flushes | 13 of 13 chains, 1,628 shift cycles | `make scan-flush` on `r28` | met |
+| scan chains | under 1,500 flops | 12 core chains of 1,372, one fabric chain of 134 | `r28`'s scan stage (`runs/r28_new_rtl.rst`) | met |
+| size | about 49,000 placed cells (an estimate) | 84,141 from synthesis, 96,640 after the tree stage, 98,007 routed (locked limit 98,000; sign-off counts 79,081 without buffers and ties) | sign-off `r28`, `runs/r28_new_rtl.rst` | see the specification's size section |
+| die area (goal since the freeze) | at most 35,720 um2 | 35,719.2 um2 (fixed outline) | sign-off `r28` | met |
+| routing | no violation, no open | 0 router violations, 0 of 98,870 signal nets open | sign-off `r28` | met |
+| DRC, LVS | clean | pass (LVS traces metal to the cells' pins; no device extraction in ASAP7) | sign-off `r28` | met |
+| equivalence, crossings | pass | pass | sign-off `r28` | met |
+| views read back | LEF, Liberty and netlist agree with the block | within 3.9 ps at SS and 5.0 ps at FF (limit 5 ps) | `make views` and `make check-views` on `r28` | met |
 
 A flat block has no hierarchy, so timing across levels does not apply, and
 sign-off reports `levels` as not applicable.
@@ -120,14 +153,16 @@ signoff` because the sign-off constraints set no clock-path slew limit; the
 sign-off clocks check holds clock pins to 60 ps at TT. `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
-The whole build takes about six hours at eight threads (`r24` and `r27`):
-13 minutes to placement, 17 for the tree stage, 39 for global route and
-repair, 2 hours 40 minutes of detailed routing, whose router needs 36 GB, so
-that only one routing run fits on this machine at a time, then the patch
-stage, which routes the block again after splitting slow signal nets (1 hour
-56 minutes in `r27`), and about 10 minutes for the ECO and finish stages.
-The sign-off run then took about 21 minutes at `-j 8`, and the project's
-reports about 15 more. CI does not run the back end.
+The whole build took about six hours and a quarter at twelve threads in
+`r28`: 25 minutes to placement, 34 for the tree stage, an hour for global
+route and repair, 3 hours 58 minutes for the detailed route, whose router
+needs 37 GB, so that only one routing run fits on this machine at a time,
+then about 20 minutes for the patch, ECO and finish stages. Where the patch
+stage splits a slow signal net it routes the block again (1 hour 52 minutes
+in `r27`, at eight threads). The sign-off run then took 32 minutes at `-j 10`,
+and the project's reports about 20 more. CI does not run the back end.
+Each make writes the stage stamps through files of its own, since two
+makes at once in one build folder raced on a shared one in `r28`.
 
 The test command is `make ci`; from an empty clone it took 2,410 s on 15 cores (CI on `0e6ee65`, beside the layout run `r28`, which held twelve threads; 895 s alone on `624687d`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
