@@ -332,6 +332,16 @@ clocks and says little. Overflow and DRC come with routing.
      - 0
      - 98,007
      - 14,916
+   * - ``r29_rebuild``
+     - ``6b4963f`` (clean clone, twelve threads)
+     - tree stage; global route running
+     - -39.9 (SS, tree stage, repaired)
+     - -527.8
+     - +12.4 (FF, tree stage)
+     -
+     -
+     - 96,640
+     - 14,693
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r27`` (``signoff run ... --record`` in its

@@ -1,0 +1,36 @@
+r29: the whole build of one commit from an empty checkout
+=========================================================
+
+``r29`` is a fresh clone of ``main`` at ``6b4963f`` in a scratch folder, built
+by ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from an empty build
+folder, with ``THREADS`` at 12 and the make held by ``taskset`` to twelve of
+the machine's 15 cores, from 14:31 on 29 December. It rebuilds ``r28``, whose
+scratch clone and build folder were lost when the machine was replaced, from
+committed files alone, and it is the first whole build of one commit of the
+frozen RTL. Its stages up to detailed route have the same inputs as
+``r28``'s; the patch, ECO and finish stages have those of ``r28``'s second
+pass (``r28_new_rtl.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``r29``
+     - ``r28``
+   * - synthesis
+     - 84,147 cells, 16,598 flops swapped to scan flops
+     - 84,147 cells, 16,598 flops
+   * - placement, ideal clocks (SS)
+     - -107.6 ps, ``evt_valid`` into ``u_cache.u_recall.write_row[3]``
+       (14:56)
+     - -107.6 ps, the same path
+   * - tree stage, after repair
+     - setup -39.9 ps at SS (-527.8 ps in all), hold +21.6 / +12.4 ps at
+       SS / FF, 96,640 cells, 14,692.5 um2 (15:30)
+     - setup -39.9 ps, hold +21.6 / +12.4 ps, 96,640 cells
+   * - port registers after the tree (SS)
+     - -43.9 to +13.0 ps about the mean
+     - -43.9 to +13.0 ps
+
+CI ran beside it on the other three cores (``.ci/run`` on ``9db9ffb`` with an
+empty ``HOME``): it passed in 2,466 s.

@@ -164,7 +164,7 @@ and the project's reports about 20 more. CI does not run the back end.
 Each make writes the stage stamps through files of its own, since two
 makes at once in one build folder raced on a shared one in `r28`.
 
-The test command is `make ci`; from an empty clone it took 2,410 s on 15 cores (CI on `0e6ee65`, beside the layout run `r28`, which held twelve threads; 895 s alone on `624687d`). It runs the model's self-tests, checks that the
+The test command is `make ci`; from an empty clone it took 2,466 s on three cores (CI on `9db9ffb`, held by `taskset` to three of the 15 cores beside the layout run `r29` on the other twelve; 895 s alone on all 15 at `624687d`). It runs the model's self-tests, checks that the
 cases regenerate byte for byte, runs `signoff run signoff/fjord_pimc.toml --only
 lock,design,bench,coverage,mutants`, builds through placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
