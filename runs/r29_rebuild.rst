@@ -31,6 +31,13 @@ pass (``r28_new_rtl.rst``).
    * - port registers after the tree (SS)
      - -43.9 to +13.0 ps about the mean
      - -43.9 to +13.0 ps
+   * - global route, repaired
+     - setup -14.8 ps at SS (-35.3 ps in all), hold +20.5 / +12.5 ps,
+       98,007 cells, 14,916.3 um2 (16:07)
+     - the same figures
+   * - port registers at global route (SS)
+     - -51.9 (``u_regressor.entry_age[1][0]``) to +36.9 ps
+     - -51.9 to +36.9 ps
 
 CI ran beside it on the other three cores (``.ci/run`` on ``9db9ffb`` with an
 empty ``HOME``): it passed in 2,466 s.

@@ -334,14 +334,14 @@ clocks and says little. Overflow and DRC come with routing.
      - 14,916
    * - ``r29_rebuild``
      - ``6b4963f`` (clean clone, twelve threads)
-     - tree stage; global route running
-     - -39.9 (SS, tree stage, repaired)
-     - -527.8
-     - +12.4 (FF, tree stage)
+     - global route; detailed route running
+     - -14.8 (SS, global route, repaired)
+     - -35.3
+     - +12.5 (FF, global route)
+     - 0
      -
-     -
-     - 96,640
-     - 14,693
+     - 98,007
+     - 14,916
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
 figures of the sign-off run of ``r27`` (``signoff run ... --record`` in its
