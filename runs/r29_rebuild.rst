@@ -38,6 +38,17 @@ pass (``r28_new_rtl.rst``).
    * - port registers at global route (SS)
      - -51.9 (``u_regressor.entry_age[1][0]``) to +36.9 ps
      - -51.9 to +36.9 ps
+   * - detailed route, iterations
+     - 33,357, 4,940, 3,472, 191, 40, 2, 2, 0 violations; 3 h 45 min at a
+       peak of 37.3 GB (to 19:53)
+     - 33,357, 4,940, 3,472, 191, 40, 2, 0 as recorded; 3 h 48 min
+   * - detailed route, extracted (flow constraints)
+     - setup -28.3 ps at SS (-119.3 ps in all), hold +22.4 / +0.9 ps at SS /
+       FF
+     - the same figures
+   * - port registers, routed (SS)
+     - -41.2 (``cnt_reseed``) to +42.1 ps (``u_rls.save_with_update``)
+     - the same
 
 CI ran beside it on the other three cores (``.ci/run`` on ``9db9ffb`` with an
 empty ``HOME``): it passed in 2,466 s.

@@ -334,12 +334,12 @@ clocks and says little. Overflow and DRC come with routing.
      - 14,916
    * - ``r29_rebuild``
      - ``6b4963f`` (clean clone, twelve threads)
-     - global route; detailed route running
-     - -14.8 (SS, global route, repaired)
-     - -35.3
-     - +12.5 (FF, global route)
+     - detailed route; patch stage and ECO running
+     - -28.3 (SS, routed, extracted)
+     - -119.3
+     - +0.9 (FF, routed, extracted)
      - 0
-     -
+     - 0
      - 98,007
      - 14,916
 
