@@ -344,8 +344,7 @@ clocks and says little. Overflow and DRC come with routing.
      - 14,916
 
 The RTL freeze is recorded in ``rtl_freeze.rst``. ``signoff.csv`` holds the
-figures of the sign-off run of ``r27`` (``signoff run ... --record`` in its
-scratch clone, where the lock was not at hand and the lock check read not
-applicable); the release run compared them with the lock at hand. The one
-that ``r28``'s sign-off run wrote was lost with its scratch clone when the
-machine was replaced (``r28_new_rtl.rst``).
+figures of the sign-off run of ``r29`` at ``6b4963f`` (``make signoff
+SIGNOFF_ARGS=--record`` in its scratch clone, where the lock was not at hand
+and the lock check read not applicable). They equal those that ``r28``'s
+sign-off printed (``r28/signoff_console.txt``).
