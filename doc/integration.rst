@@ -344,10 +344,9 @@ not cover:
      - 98,007 routed cells against the requirements' estimate of about
        49,000; the specification's size section gives the reasons
    * - a clean rebuild
-     - ``r28`` ran from an empty checkout through detailed route at
-       ``aeccb24`` to ``fa127e4``, and its patch, ECO and finish stages ran
-       again at ``6943ca0``; a whole build from an empty checkout of one
-       commit has not finished
+     - ``r29``, a whole build of ``6b4963f`` from an empty checkout, gave
+       ``r28``'s figures at every stage and at sign-off; no release run has
+       been made on it
    * - margins for flat timing at the top
      - the block was timed alone: hold +6.5 ps at FF is all the margin
        that flat timing at the top may take, and the port registers stand

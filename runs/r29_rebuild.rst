@@ -40,7 +40,7 @@ pass (``r28_new_rtl.rst``).
      - -51.9 to +36.9 ps
    * - detailed route, iterations
      - 33,357, 4,940, 3,472, 191, 40, 2, 2, 0 violations; 3 h 45 min at a
-       peak of 37.3 GB (to 19:53)
+       peak of 37.3 GB (to 19:50)
      - 33,357, 4,940, 3,472, 191, 40, 2, 0 as recorded; 3 h 48 min
    * - detailed route, extracted (flow constraints)
      - setup -28.3 ps at SS (-119.3 ps in all), hold +22.4 / +0.9 ps at SS /
@@ -49,6 +49,27 @@ pass (``r28_new_rtl.rst``).
    * - port registers, routed (SS)
      - -41.2 (``cnt_reseed``) to +42.1 ps (``u_rls.save_with_update``)
      - the same
+
+Patch stage, ECO and finish
+---------------------------
+
+The patch stage's report matches ``r28``'s second pass line for line
+(``net4557`` listed at 297.8 ps and left; no port register more than 45 ps
+before the mean), and so does the ECO's but for its run time: the same
+clock buffers and cells to other flavours, ending at +5.5 ps of setup at SS
+and +18.0 and +10.0 ps of hold at SS and FF, 98,007 cells, 14,916.3 um2. The
+finish stage's report is ``r29/finish.txt`` (20:10).
+
+Sign-off
+--------
+
+The sign-off run (20:15 to 20:45, ten checks at a time) read ``SIGNOFF PASS
+fjord_pimc: 27 passed`` (``r29/signoff_console.txt``; the line of the lock
+check, not applicable in a scratch clone, names a folder outside the
+repository and is left out of the copy). Its recorded figures, now in
+``signoff.csv``, equal those that ``r28``'s run printed, to every digit that
+the console shows: setup +4.512 ps at SS, hold +6.501 ps at FF, 39.299 mW,
+6.8485e+05 um of wire (684,851 in ``signoff.csv``).
 
 CI ran beside it on the other three cores (``.ci/run`` on ``9db9ffb`` with an
 empty ``HOME``): it passed in 2,466 s.

@@ -334,10 +334,10 @@ clocks and says little. Overflow and DRC come with routing.
      - 14,916
    * - ``r29_rebuild``
      - ``6b4963f`` (clean clone, twelve threads)
-     - detailed route; patch stage and ECO running
-     - -28.3 (SS, routed, extracted)
-     - -119.3
-     - +0.9 (FF, routed, extracted)
+     - sign-off: ``SIGNOFF PASS`` (27 checks), ``r28``'s figures
+     - +4.5 (SS, sign-off)
+     - 0
+     - +6.5 (FF, sign-off)
      - 0
      - 0
      - 98,007

@@ -47,10 +47,12 @@ buffers above such a register's leaf, not only the leaf (`5fe819a`), which
 took those paths to +4.5 ps at sign-off without a new cell or wire.
 
 The machine was replaced on 29 December, and `r28`'s scratch clone and
-build folder were lost with it, its `runs/signoff.csv` among them (the
-committed one still holds `r27`'s figures). `r29`, a whole build of
-`6b4963f` from an empty checkout at twelve threads, is running to rebuild it
-from committed files; its synthesis gave the same 84,147 cells as `r28`'s.
+build folder were lost with it. `r29` (`runs/r29_rebuild.rst`), a whole
+build of `6b4963f` from an empty checkout at twelve threads, rebuilt it from
+committed files: every stage gave `r28`'s figures, and `make signoff
+SIGNOFF_ARGS=--record` read `SIGNOFF PASS` with 27 checks passed and the same
+recorded figures (`runs/r29/signoff_console.txt`, `runs/signoff.csv`), so
+the `r28` figures in the table are `r29`'s as well.
 
 The repairs of earlier layouts that `r28` does not need are general repairs
 of the flow rather than patches of one layout, so they stay in the flow's
@@ -64,10 +66,6 @@ a read-only probe outside the build and CI, ran on `r24`'s final database at
 
 Open:
 
-- no whole build from an empty checkout of one commit has finished: `r28`'s
-  stages up to detailed route ran at `aeccb24` to `fa127e4`, whose later
-  commits change no input of those stages (their stamps held), and its later
-  stages at `6943ca0`; `r29` is that build;
 - the four new runs stand as an extra bench, since `design.json` takes twelve
   runs at most: the sign-off's coverage and mutant checks run them, but its
   bench check and its netlist simulations do not;
