@@ -71,5 +71,11 @@ repository and is left out of the copy). Its recorded figures, now in
 the console shows: setup +4.512 ps at SS, hold +6.501 ps at FF, 39.299 mW,
 6.8485e+05 um of wire (684,851 in ``signoff.csv``).
 
+The project's reports then all passed, with ``r28``'s figures
+(``r29/project_reports.txt``): SLVT 0.54% of 98,007 cells, accumulate loops
++667.6 ps at SS, IR share 0.407%, 18 of 18 control outputs known after
+reset, 13 chains flushed in 1,628 shift cycles, idle 1.744 mW against
+19.493 mW at full load (8.94%). ``make signoff`` ended with status 0.
+
 CI ran beside it on the other three cores (``.ci/run`` on ``9db9ffb`` with an
 empty ``HOME``): it passed in 2,466 s.
