@@ -77,5 +77,9 @@ The project's reports then all passed, with ``r28``'s figures
 reset, 13 chains flushed in 1,628 shift cycles, idle 1.744 mW against
 19.493 mW at full load (8.94%). ``make signoff`` ended with status 0.
 
+``make views`` then rebuilt the views from ``r29``'s database and ``make
+check-views`` passed, as on ``r28``: the worst arc 3.9 ps from the block's
+own path at SS and 5.0 ps at FF, the FF one at the check's tolerance.
+
 CI ran beside it on the other three cores (``.ci/run`` on ``9db9ffb`` with an
 empty ``HOME``): it passed in 2,466 s.
