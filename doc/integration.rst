@@ -345,8 +345,8 @@ not cover:
        49,000; the specification's size section gives the reasons
    * - a clean rebuild
      - ``r29``, a whole build of ``6b4963f`` from an empty checkout, gave
-       ``r28``'s figures at every stage and at sign-off; no release run has
-       been made on it
+       ``r28``'s figures at every stage and at sign-off; the release run on it
+       passed (``runs/release.rst``, release 1.1)
    * - margins for flat timing at the top
      - the block was timed alone: hold +6.5 ps at FF is all the margin
        that flat timing at the top may take, and the port registers stand

@@ -1,3 +1,34 @@
+Release 1.1
+===========
+
+The hand-off views come from ``r29`` (``runs/r29_rebuild.rst``): the RTL of
+``aeccb24`` (``NUM_COEF`` 12, with the four mends) and the committed flow,
+built whole from an empty checkout of ``6b4963f`` at twelve threads. It
+repeats ``r28`` (``runs/r28_new_rtl.rst``) at every stage. ``make views``
+wrote the GDS, the LEF abstract, Liberty at SS and FF (one corner a
+session), the netlist, the SPEF and the SDC of ``func`` and ``shift``; none
+is committed. ``make check-views`` passed: worst timing difference 3.9 ps at
+SS and 5.0 ps at FF, within 5.0.
+
+Exit criteria: A, the accumulate loops, +667.6 ps at SS (``make
+acc-loops``); B, the idle-to-full-load ratio, 8.94% (1.744 against
+19.493 mW, ``make power-ratio``); C, views built and read back and the block
+signed off. All three are met.
+
+``signoff run signoff/fjord_pimc.toml -j 6 --release`` on ``r29``'s build,
+from the project's checkout at ``e034f37`` with its own output folder, 20:50
+to 21:34 on 29 December, beside the project's reports and views in the
+clone, reads (``runs/r29/release_console.txt``)::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fjord_pimc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock was compared and passed, and the recorded figures of
+``runs/signoff.csv`` matched the build. The commits after ``e034f37`` change
+only records. What the release does not cover is listed in
+``doc/integration.rst`` (What is not signed off).
+
 Release 1.0
 ===========
 

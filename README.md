@@ -39,7 +39,9 @@ reads not applicable), and every project report passes
 database and `make check-views` read them back. The layout figures in the
 table are `r28`'s. Release 1.0 (`runs/release.rst`, commit `624687d`)
 handed over the views of `r27`, the layout of `b6fe0fb`, which do not carry
-the four mends; no release of `r28` has been run.
+the four mends. Release 1.1 hands over the views of `r29`, below: the
+release run on it (`signoff run ... --release` at `e034f37`, the lock and
+recorded figures compared) reads `SIGNOFF PASS` with 29 checks passed.
 
 The first pass of `r28` missed setup by 11.7 ps at SS on the `evt_valid`
 paths into the recall unit. The ECO's port capture skew now slows the clock
